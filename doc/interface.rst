@@ -1,0 +1,563 @@
+Bisoke-DMMA interface
+=====================
+
+Bisoke-DMMA computes D = A x B + C on a 4 x 8 block of IEEE 754 binary64
+values with K = 64 in one step. The SM writes 64-bit command descriptors to
+the command port and operand beats to the load port, and takes result beats
+from the result port. An AHB-Lite slave gives configuration and status. This
+manual specifies what is seen at the ports and registers of ``dmma_core`` and
+at the ports of the partition ``dmma_tile``.
+
+Arithmetic
+----------
+
+Every multiply-add is one fused operation, D = A x B + C with a single
+rounding to nearest, ties to even. Subnormal inputs and results are kept in
+full (no flush to zero). Results follow IEEE 754-2019 for binary64 with these
+choices:
+
+* Every NaN result is the canonical quiet NaN ``0x7FF8000000000000``. A NaN
+  input gives the canonical NaN; its payload and sign are not propagated.
+* Infinity times zero gives the canonical NaN, whatever the addend.
+* The sum of infinities of opposite sign gives the canonical NaN.
+* An exact zero sum of operands of opposite sign is +0. The sum of two zeros
+  of equal sign keeps that sign.
+* Overflow gives infinity of the result's sign.
+* No exception flags are kept.
+
+For output row r and column j, a step computes, for k = 0 to 63 in order,
+``acc = fma(A[r][k], B[k][j], acc)``, where acc starts from C[r][j] when the
+command's init bit is set and from the accumulator of row r and column j
+otherwise. After a reset of the core domain every accumulator reads as +0.
+Each step leaves its result in the accumulators.
+
+Ports of dmma_core
+------------------
+
+All ports except those of the AHB-Lite group are synchronous to ``clk``.
+Budgets are the external delays in the ``func`` mode, counted from the mean
+clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - side
+     - direction
+     - width
+     - clock
+     - budget
+   * - ``clk``
+     - south
+     - in
+     - 1
+     - 
+     - 1.25 ns period
+   * - ``rst_n``
+     - south
+     - in
+     - 1
+     - asynchronous
+     - 
+   * - ``cmd_valid``
+     - west
+     - in
+     - 1
+     - clk
+     - 625 ps input
+   * - ``cmd_ready``
+     - west
+     - out
+     - 1
+     - clk
+     - 560 ps output
+   * - ``cmd_data``
+     - west
+     - in
+     - 64
+     - clk
+     - 625 ps input
+   * - ``ld_valid``
+     - west
+     - in
+     - 1
+     - clk
+     - 500 ps input
+   * - ``ld_ready``
+     - west
+     - out
+     - 1
+     - clk
+     - 560 ps output
+   * - ``ld_data``
+     - west
+     - in
+     - 256
+     - clk
+     - 500 ps input
+   * - ``res_valid``
+     - east
+     - out
+     - 1
+     - clk
+     - 560 ps output
+   * - ``res_ready``
+     - east
+     - in
+     - 1
+     - clk
+     - 625 ps input
+   * - ``res_data``
+     - east
+     - out
+     - 256
+     - clk
+     - 560 ps output
+   * - ``hclk``
+     - south
+     - in
+     - 1
+     - 
+     - 2.5 ns period
+   * - ``hresetn``
+     - south
+     - in
+     - 1
+     - hclk
+     - 1.25 ns input
+   * - ``ahb_hsel``
+     - south
+     - in
+     - 1
+     - hclk
+     - 1.25 ns input
+   * - ``ahb_haddr``
+     - south
+     - in
+     - 12
+     - hclk
+     - 1.25 ns input
+   * - ``ahb_htrans``
+     - south
+     - in
+     - 2
+     - hclk
+     - 1.25 ns input
+   * - ``ahb_hwrite``
+     - south
+     - in
+     - 1
+     - hclk
+     - 1.25 ns input
+   * - ``ahb_hsize``
+     - south
+     - in
+     - 3
+     - hclk
+     - 1.25 ns input
+   * - ``ahb_hwdata``
+     - south
+     - in
+     - 32
+     - hclk
+     - 1.25 ns input
+   * - ``ahb_hready``
+     - south
+     - in
+     - 1
+     - hclk
+     - 1.25 ns input
+   * - ``ahb_hreadyout``
+     - south
+     - out
+     - 1
+     - hclk
+     - 1.25 ns output
+   * - ``ahb_hrdata``
+     - south
+     - out
+     - 32
+     - hclk
+     - 1.25 ns output
+   * - ``ahb_hresp``
+     - south
+     - out
+     - 1
+     - hclk
+     - 1.25 ns output
+   * - ``scan_en``
+     - south
+     - in
+     - 1
+     - static in ``func``
+     - 
+   * - ``scan_in``
+     - south
+     - in
+     - 40
+     - clk (chains 0 to 38), hclk (chain 39)
+     - ``shift`` mode only
+   * - ``scan_out``
+     - south
+     - out
+     - 40
+     - clk (chains 0 to 38), hclk (chain 39)
+     - ``shift`` mode only
+
+The three data ports use valid and ready. A transfer takes place at a rising
+edge of ``clk`` where both are high. A source holds valid and data until the
+transfer. ``cmd_ready`` and ``ld_ready`` are driven directly by registers.
+``res_ready`` acts in the cycle it is sampled, so the next beat can be
+presented in the cycle after each transfer.
+
+Scan chains 0 to 31 pass through the tiles (tile t holds chains 4t to
+4t+3), chains 32 to 38 hold the ``clk`` registers of the top, and chain 39
+holds the ``hclk`` registers. ``scan_en`` is held low in ``func``. While it is
+high every clock gate is open and every register shifts.
+
+Commands
+--------
+
+A command descriptor is 64 bits. Fields not listed are reserved, ignored by
+the core, and written as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - opcode
+     - 1 LOAD_A, 2 LOAD_B, 3 LOAD_C, 4 MMA; every other value is unknown
+   * - 7:4
+     - target or A bank
+     - LOAD_A: A bank (0, 1); LOAD_B: B slot (0 to 2); LOAD_C: C slot (0 to
+       15); MMA: A bank (0, 1)
+   * - 11:8
+     - B slot
+     - MMA only: B slot (0 to 2)
+   * - 15:12
+     - C slot
+     - MMA only: C slot (0 to 15)
+   * - 16
+     - init
+     - MMA only: start every row from C
+   * - 17
+     - drain
+     - MMA only: send the step's result on the result port
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - load beats
+     - effect
+   * - LOAD_A
+     - 64
+     - writes A bank; beat k holds A[r][k] in word r
+   * - LOAD_B
+     - 128
+     - writes B slot; beat 2k+h holds B[k][4h+i] in word i
+   * - LOAD_C
+     - 8
+     - writes C slot; beat 2r+h holds C[r][4h+i] in word i
+   * - MMA
+     - 0
+     - one step of 4 x 8 x 64 multiply-adds, with 8 result beats if drain
+       is set
+
+Word i of a 256-bit beat is bits 64i+63 to 64i. A result beat j holds D[r][j]
+in word r, and a drained step gives beats j = 0 to 7 in that order.
+
+Error cases
+~~~~~~~~~~~
+
+Each of these sets the sticky ``ERROR`` bit and a cause bit in ``STATUS``:
+
+* An unknown opcode. The command has no other effect and takes no load
+  beats.
+* A LOAD with an out-of-range bank or slot. The command still takes its 64,
+  128 or 8 load beats, in order with the other LOADs, and discards them, so
+  that later loads stay aligned.
+* An MMA with an out-of-range A bank or B slot. The command has no other
+  effect: it reads no operand, changes no accumulator and sends no result
+  beat.
+
+Order
+-----
+
+The core executes commands as if one at a time, in the order accepted.
+Load beats belong to the LOADs in the order those were accepted, a fixed
+number to each. Loads and steps overlap in time, and these rules keep the
+results equal to one-at-a-time execution.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - an MMA after a LOAD of one of its operands
+     - the MMA uses the loaded data; it reads no operand until every earlier
+       LOAD has written its last beat
+   * - a LOAD into a region (one A bank, B slot or C slot) that an earlier MMA
+       still reads
+     - the MMA reads the old data; ``ld_ready`` stays low until the LOAD may
+       write
+   * - two LOADs into one region
+     - the later one's data remains
+   * - two MMAs
+     - in command order; the later one continues from the accumulators that
+       the earlier one left unless it is init
+   * - result beats of several drained steps
+     - leave in command order, with no gap required between steps
+   * - a write of ``CTRL`` while commands run
+     - takes effect in the ``clk`` domain within 4 ``clk`` cycles after the
+       data phase; commands already accepted are not affected
+   * - a read of ``STATUS``, ``STEPS`` or ``COMMANDS`` while commands run
+     - returns a snapshot of the ``clk`` domain taken at most 16 ``hclk``
+       cycles before the data phase
+   * - an error command among other commands
+     - the error command has the effect stated under error cases; the others
+       are not affected
+
+A command is accepted at its transfer on the command port. ``cmd_ready`` is
+low while the command FIFO is full, while ``CTRL.ENABLE`` reads 0 in the
+``clk`` domain, and during reset. ``ld_ready`` is low when no accepted LOAD
+is waiting for beats, while the interlock holds the current LOAD, and during
+reset.
+
+AHB-Lite registers
+------------------
+
+The slave takes word accesses (``ahb_hsize`` 2) at addresses aligned to 4.
+Narrower writes are ignored. Every transfer completes with no wait state
+and an OKAY response. Reads of unmapped addresses return 0, and writes to
+them or to read-only registers are ignored. ``ahb_haddr`` bits 1:0 are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x444D4D41
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000001
+     - bit 0 ``ENABLE``: commands are accepted; bit 1 ``CLEAR_ERROR``:
+       while set, ``ERROR`` and its causes are held at 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``ERROR``; bit 1 ``BUSY``; bit 2 ``ENABLED``; bit 8 unknown
+       opcode; bit 9 LOAD slot out of range; bit 10 MMA slot out of range
+   * - 0x00C
+     - ``STEPS``
+     - RO
+     - 0
+     - MMA commands executed, modulo 2^32
+   * - 0x010
+     - ``COMMANDS``
+     - RO
+     - 0
+     - commands accepted, modulo 2^32
+
+``STATUS``, ``STEPS`` and ``COMMANDS`` are snapshots of ``clk``-domain state,
+refreshed continuously by a request and acknowledge handshake. ``BUSY`` is 1
+while an accepted command has not finished or a result beat has not been
+taken. ``ENABLED`` is ``CTRL.ENABLE`` as seen in the ``clk`` domain. An MMA is
+counted in ``STEPS`` once its last operand is issued to the tiles. ``ERROR``
+sets when the failing command is decoded and stays set until reset or
+``CLEAR_ERROR``.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain. It may assert and release at any time:
+it passes a two-register synchronizer and then acts synchronously.
+``hresetn`` resets the ``hclk`` domain. Its release is synchronous to
+``hclk``, as AHB-Lite requires, and its assertion may come at any time: the
+domain is held in reset while both ``hresetn`` and its copy through two
+``hclk`` registers are low, so that assertion takes effect at a clock edge
+two cycles later and release acts at once. A transfer whose address phase
+falls in the first cycle after ``hresetn`` rises is taken. Both clocks must
+run during either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - own domain
+     - other domain
+   * - ``rst_n``
+     - the longer of 8 ``clk`` and 6 ``hclk`` cycles
+     - commands, pending beats and result beats are discarded; every
+       accumulator reads +0; ``ERROR``, causes and counters are cleared;
+       tile pipelines and B queues are emptied; SRAM contents and C
+       registers are kept
+     - ``CTRL`` keeps its value; ``STATUS``, ``STEPS`` and ``COMMANDS`` read
+       0 until the first snapshot after the reset, at most 16 ``hclk``
+       cycles after ``rst_n`` rises
+   * - ``hresetn``
+     - the longer of 6 ``hclk`` and 8 ``clk`` cycles
+     - ``CTRL`` returns to its reset value; snapshots read 0 until the first
+       snapshot after the reset; the handshake returns to idle
+     - runs on; sees ``CTRL`` at its reset value within 4 ``clk`` cycles
+
+While the logic behind a port is in reset the port takes no transfer:
+``cmd_ready``, ``ld_ready`` and ``res_valid`` are low, and ``ahb_hreadyout``
+is high with no transfer taken (reads return 0, writes are ignored). Both
+resets together leave the core in the state after power-up.
+
+Ports of dmma_tile
+------------------
+
+Eight copies of ``dmma_tile`` stand in one row. Tile j computes column j of
+D. The A stream and the drain enter each tile from the west and leave from
+the east through one register each. The feeder bus enters from the south.
+Every port is synchronous to ``clk``. The budgets are derived in the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - side
+     - direction
+     - width
+     - meaning
+   * - ``clk``
+     - south
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - south
+     - in
+     - 1
+     - synchronous reset from the core, registered once in the tile
+   * - ``a_in_valid``, ``a_out_valid``
+     - west, east
+     - in, out
+     - 1
+     - element present
+   * - ``a_in_row``, ``a_out_row``
+     - west, east
+     - in, out
+     - 2
+     - output row r
+   * - ``a_in_init``, ``a_out_init``
+     - west, east
+     - in, out
+     - 1
+     - add to C[r] in place of the accumulator
+   * - ``a_in_drain``, ``a_out_drain``
+     - west, east
+     - in, out
+     - 1
+     - last k of a drained step: also write the result buffer
+   * - ``a_in_pop``, ``a_out_pop``
+     - west, east
+     - in, out
+     - 1
+     - pop the B queue after this element
+   * - ``a_in_data``, ``a_out_data``
+     - west, east
+     - in, out
+     - 64
+     - A[r][k]
+   * - ``dr_in_valid``, ``dr_out_valid``
+     - west, east
+     - in, out
+     - 1
+     - slot present
+   * - ``dr_in_open``, ``dr_out_open``
+     - west, east
+     - in, out
+     - 1
+     - slot still to be filled
+   * - ``dr_in_tag``, ``dr_out_tag``
+     - west, east
+     - in, out
+     - 3
+     - tiles still to pass before the one that fills the slot
+   * - ``dr_in_data``, ``dr_out_data``
+     - west, east
+     - in, out
+     - 64
+     - result D[r][j] in a filled slot
+   * - ``fd_valid``
+     - south
+     - in
+     - 1
+     - feeder write
+   * - ``fd_kind``
+     - south
+     - in
+     - 1
+     - 0 pushes ``fd_data`` into the B queue, 1 writes C[``fd_row``]
+   * - ``fd_row``
+     - south
+     - in
+     - 2
+     - row of a C write
+   * - ``fd_data``
+     - south
+     - in
+     - 64
+     - B[k][j] or C[r][j]
+   * - ``scan_en``
+     - south
+     - in
+     - 1
+     - scan shift
+   * - ``scan_in``, ``scan_out``
+     - south
+     - in, out
+     - 4
+     - scan chains of the tile
+
+Tile timing
+~~~~~~~~~~~
+
+Times below are rising edges of ``clk``, and an element is said to be
+captured at edge e when the A pass register takes it at e.
+
+* The pass registers take ``a_in_*`` and the drain at every edge, so an
+  element captured at edge e appears at ``a_out_*`` after e and at the next
+  tile at e+1.
+* An element captured at e multiplies its A value by the head of the B
+  queue. A B value pushed at edge p can be used by an element captured at
+  p+1 or later. An element with ``pop`` advances the head at e+1. The
+  sequencer issues pushes only against free entries, so the queue never
+  overflows and the head is always present when used.
+* An init element of row r captured at e reads C[r] between e+3 and e+4. A C
+  write at an edge up to e+3 is seen by it, and one at e+4 or later is not.
+  A write of C[r] at e+1, e+2 or e+3 is a protocol error, which a tile
+  assertion reports.
+* The result of an element captured at e is written to the accumulator of
+  its row at e+7, so the next element of the same row may be captured at e+4
+  or later. An element with ``drain`` also writes the result, in row order,
+  into a four-entry result buffer at e+7.
+* A drain slot taken at edge s with ``dr_in_valid`` and ``dr_in_open`` high
+  and ``dr_in_tag`` 0 is filled from the result buffer's oldest entry, which
+  must have been written at s-1 or earlier: it leaves with open low. An open
+  slot with a nonzero tag leaves with its tag less one. Filled slots and
+  empty cycles pass unchanged. A slot that reaches a tile with an empty
+  result buffer and tag 0 is a protocol error, which a tile assertion
+  reports.
+* ``rst_n`` low at an edge is registered once; from the next edge the tile
+  clears its valid bits, its B queue pointers and its result buffer, and
+  sets the empty flags of all four rows. A row with its empty flag set reads
+  as +0 when an element without init reads it. Data registers, the C
+  registers included, are not reset.

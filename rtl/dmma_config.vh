@@ -1,0 +1,1 @@
+localparam integer BQ_DEPTH = 8;
