@@ -1,0 +1,77 @@
+Bisoke-DMMA design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it. Each finding gives its
+failing case and the fix now in the plan, or in the interface specification where stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 30 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1, undrained step fills the result buffer
+     - For K = 128 as MMA with init and without drain, then MMA with drain, a last-k tag on every step makes the first step write partial sums into every result buffer with no slots sent for them. The second step then waits for empty buffers forever or drains the partial sums.
+     - high
+     - The drain tag marks only the last k of a drained step, and only those elements write the result buffer.
+     - bench run test=chain
+   * - R2, subnormal operand rounds wrongly
+     - For A = 2^-1074, B = 1.5 x 2^1000 and C = 1.5 x 2^-127, the unnormalized product has its leading one low in its 106 bits, and C falls below the 161-bit window into sticky. The sum, 0.75 ulp above the product, rounds down instead of up.
+     - high
+     - Subnormal A and B are normalized in S0, so the product's leading one is always in its top two bits.
+     - bench run test=ieee and the model test suite (model/)
+   * - R3, accumulators not +0 after reset
+     - After a drained step, ``rst_n`` pulses at its minimum length, and an MMA without init and with A = 0 returns the old D (or X after power-up) instead of +0.
+     - medium
+     - One ungated empty flag per row, set by reset and cleared by the row's first write, makes the row read as +0.
+     - bench run test=reset_core,seed=4 and test=reset_min,seed=3
+   * - R4, a dropped LOAD leaves its beats on the port
+     - A LOAD_B with slot 3 is dropped while the SM still sends its beats. The next LOAD_C takes some of them as C, every later load is shifted, and the last LOAD waits for beats that never come, which hangs every MMA behind it.
+     - medium
+     - A LOAD with an out-of-range slot takes and discards its beats, and an unknown opcode takes none.
+     - bench run test=errors
+   * - R5, first AHB transfer after reset lost
+     - ``hresetn`` rises and the master issues a NONSEQ write in the next cycle. A synchronizer still holds the slave in reset, so the address phase is ignored and the data phase ends OKAY with the write lost, which AHB-Lite gives the slave no way to refuse.
+     - medium
+     - The release of ``hresetn`` acts at once, and only its assertion is synchronized (see R12).
+     - bench run test=reset_ahb,seed=5
+   * - R6, C register overwritten before use
+     - Under the rule that C may be written once the init element has passed the tile, C[2] or C[3] of the next step can land before rows 2 and 3 have read C in L1. The sustained workload then silently uses the next step's C.
+     - medium
+     - A write of C[r] lands only after the init element of row r has read C[r] in L1, and an earlier write is a protocol error.
+     - the tile assertion on C writes (dmma_tile) and bench run test=workload
+   * - R7, L1 and L3 do not fit the cycle
+     - Scan flop setup and clock-to-QN of 130 to 200 ps at SS and the tile skew leave about 0.9 ns for logic. L1 as first planned took about 17 multiplexer delays (0.94 to 1.14 ns) and L3 about 16, and the loop cannot take a fifth stage while four rows interleave.
+     - high
+     - Every stage is planned at 0.9 ns before the tree. The last alignment levels and the subtract inversion move into L2, the accumulators keep a zero-exponent flag, the subnormal limit is forced into the leading-zero anticipation in L2, and the one-bit leading-zero correction moves into L4.
+     - placed timing of dmma_tile at SS in runs/ (worst path of each loop stage)
+   * - R8, registered ready shows a beat twice
+     - ``res_valid`` is high with column 0 and ``res_ready`` is high at an edge. If ``res_ready`` only enters a register there, the result register cannot load column 1 at that edge, so column 0 is taken twice and every later beat is one late.
+     - medium
+     - ``res_ready`` drives the result register's load enable and the gather FIFO pop in the same cycle, within the commands' input budget.
+     - bench run test=stall,seed=2
+   * - R9, unit estimates short of the tile size
+     - The tile units summed to 23,600 cells, so the rule for ``BQ_DEPTH`` would have gone to 16 on the plan's own numbers.
+     - low
+     - Operand normalization, clock gates and control were added to the table, which now sums to the tile size. ``BQ_DEPTH`` is still set by the first synthesis, and the planned size is corrected if the tile stays off.
+     - the first synthesis record in runs/ (tile cells at each BQ_DEPTH tried)
+   * - R10, idle share not visible at placement
+     - Placement has no clock buffers, so neither the tree above the gates, which counts in idle, nor the leaf buffers appear, and a miss found after clock tree synthesis brings the per-tile gate in late.
+     - low
+     - The idle share is measured on a trial clock tree on the first placed database, and the per-tile gate is added if the share is over 10%, with its delay in the insertion budget.
+     - the trial clock tree record in runs/
+   * - R11, MMA with an out-of-range B slot
+     - Such an MMA had no defined effect on results or order, so the model and the RTL could differ in the accumulators and the result beats that follow it.
+     - medium
+     - The interface specification now gives it no effect besides the error bit. It reads no operand, changes no accumulator and sends no result beat.
+     - bench run test=errors and the model test suite
+   * - R12, hresetn used directly as a synchronous reset
+     - AHB-Lite lets ``hresetn`` assert asynchronously, so clock-gated control registers could load stray ``hwdata`` or go metastable, and pass to the running core a value that was never written.
+     - medium
+     - The ``hclk`` domain is reset only while both ``hresetn`` and its two-register copy are low, and the synchronizer delay is counted in the minimum reset length.
+     - bench run test=reset_ahb,seed=5 and test=reset_min,seed=3
+
+Every finding is open until the test or run named against it has passed.
