@@ -1,0 +1,78 @@
+BLOCK ?= dmma_tile
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+export BLOCK THREADS FLOW_HOME PLACED_DB
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+build := build/$(BLOCK)
+setup := flow/$(BLOCK)/setup.tcl
+sources := $(shell printf 'source %s\nputs [concat $$verilog_files $$include_files [expr {[info exists partition_files] ? $$partition_files : ""}]]\n' $(setup) | tclsh)
+constraints := $(wildcard constraints/$(BLOCK).*.sdc)
+library := $(wildcard flow/lib/*.tcl)
+yosys_version := $(shell yosys -V)
+openroad_version := $(shell openroad -version)
+openroad := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# a stage reruns when the content of its inputs changes, not their dates
+define hash
+	@mkdir -p $(@D)/logs
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: synth floorplan global_place place cts_trial check_floorplan ci-tile clean FORCE
+
+synth: $(build)/1_synth.v
+floorplan: $(build)/2_floorplan.odb
+global_place: $(build)/3_1_global_place.odb
+place: $(build)/3_place.odb
+cts_trial: $(build)/4_cts.odb
+
+$(build)/synth.hash: $(sources) $(setup) flow/lib/asap7.tcl $(wildcard flow/yosys/*) FORCE
+	$(call hash,$(yosys_version))
+$(build)/1_synth.v: $(build)/synth.hash
+	yosys -c flow/yosys/synth.tcl -l $(build)/logs/1_synth.log > /dev/null
+	cat $(build)/reports/synth_summary.txt
+
+$(build)/floorplan.hash: $(build)/1_synth.v flow/$(BLOCK)/floorplan.tcl $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version))
+$(build)/2_floorplan.odb: $(build)/floorplan.hash
+	$(openroad) -log $(build)/logs/2_floorplan.log flow/$(BLOCK)/floorplan.tcl > /dev/null
+	cat $(build)/reports/floorplan.txt
+
+$(build)/global_place.hash: $(build)/2_floorplan.odb flow/$(BLOCK)/global_place.tcl $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version))
+$(build)/3_1_global_place.odb: $(build)/global_place.hash
+	$(openroad) -log $(build)/logs/3_1_global_place.log flow/$(BLOCK)/global_place.tcl > /dev/null
+	head -12 $(build)/reports/3_1_global_place.rpt
+
+$(build)/place.hash: $(build)/3_1_global_place.odb flow/$(BLOCK)/place.tcl $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version))
+$(build)/3_place.odb: $(build)/place.hash
+	$(openroad) -log $(build)/logs/3_place.log flow/$(BLOCK)/place.tcl > /dev/null
+	$(PYTHON_EXE) flow/layout_image.py $(build)/3_place.def $(build)/3_place.png
+	head -16 $(build)/reports/3_place.rpt
+
+$(build)/cts_trial.hash: $(build)/3_place.odb flow/$(BLOCK)/clock.tcl $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version))
+$(build)/4_cts.odb: $(build)/cts_trial.hash
+	$(openroad) -log $(build)/logs/4_cts.log flow/$(BLOCK)/clock.tcl > /dev/null
+	head -12 $(build)/reports/4_cts.rpt
+
+# floorplan and scan targets on the latest placed database
+check_floorplan:
+	$(openroad) -log $(build)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# the flow of the tile through global placement, with its constraint, supply and macro checks
+ci-tile:
+	$(MAKE) BLOCK=dmma_tile global_place
+	$(MAKE) BLOCK=dmma_tile check_floorplan PLACED_DB=build/dmma_tile/3_1_global_place.odb
+
+clean:
+	rm -rf $(build)
+
+FORCE:

@@ -1,0 +1,27 @@
+source flow/lib/flow.tcl
+source flow/lib/checks.tcl
+
+load_design 3_place
+set_dont_use $dont_use_placed
+
+# trial tree in the flop threshold voltage; the platform's clock wire estimate is M3-like, the tree runs on M5
+set clock_vt [vt_tag [lindex $vt_list 0]]
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt \
+  -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt] \
+  -sink_clustering_enable
+repair_clock_nets
+global_connect
+detailed_placement
+check_placement -verbose
+
+# port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+
+check_supplies
+report_clock_skew -setup -corner ss > $build/reports/4_cts_clock.rpt
+report_clock_latency >> $build/reports/4_cts_clock.rpt
+report_stage 4_cts
+save_design 4_cts

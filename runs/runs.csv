@@ -1,0 +1,5 @@
+run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+tile-01,dmma_tile,synth,,,,,,4050.2,"34,105 cells, 30,921 without buffers and ties, 2,748 flops, 28 clock gates, SLVT 10.1%; uncommitted tree"
+tile-02,dmma_tile,place,38.1,0.0,2.6,0,not routed,4342.3,"setup at SS and hold at FF with ideal clocks; a second run from the floorplan gave the same figures; uncommitted tree"
+tile-03,dmma_tile,cts_trial,-8.3,-16.1,-49.1,,not routed,4464.5,"trial tree without timing repair; latency 154 to 362 ps, skew 208 ps; uncommitted tree"
+tile-04,dmma_tile,floorplan,,,,,,,"checks fed bad inputs; each failed as intended; uncommitted tree"
