@@ -2,7 +2,8 @@ BLOCK ?= dmma_tile
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-export BLOCK THREADS FLOW_HOME PLACED_DB
+VIEW_STAGE ?= 3_place
+export BLOCK THREADS FLOW_HOME PLACED_DB VIEW_STAGE
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
@@ -11,6 +12,7 @@ SHELL := bash
 build := build/$(BLOCK)
 setup := flow/$(BLOCK)/setup.tcl
 sources := $(shell printf 'source %s\nputs [concat $$verilog_files $$include_files [expr {[info exists partition_files] ? $$partition_files : ""}]]\n' $(setup) | tclsh)
+partition_views := $(shell printf 'source %s\nputs [expr {[info exists partition_lef] ? [concat $$partition_lef [dict values $$partition_liberty]] : ""}]\n' $(setup) | tclsh)
 constraints := $(wildcard constraints/$(BLOCK).*.sdc)
 library := $(wildcard flow/lib/*.tcl)
 yosys_version := $(shell yosys -V)
@@ -24,13 +26,14 @@ define hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: synth floorplan global_place place cts_trial check_floorplan ci-tile clean FORCE
+.PHONY: synth floorplan global_place place cts_trial views check_floorplan ci-tile clean FORCE
 
 synth: $(build)/1_synth.v
 floorplan: $(build)/2_floorplan.odb
 global_place: $(build)/3_1_global_place.odb
 place: $(build)/3_place.odb
 cts_trial: $(build)/4_cts.odb
+views: $(build)/views/$(BLOCK).lef
 
 $(build)/synth.hash: $(sources) $(setup) flow/lib/asap7.tcl $(wildcard flow/yosys/*) FORCE
 	$(call hash,$(yosys_version))
@@ -38,19 +41,19 @@ $(build)/1_synth.v: $(build)/synth.hash
 	yosys -c flow/yosys/synth.tcl -l $(build)/logs/1_synth.log > /dev/null
 	cat $(build)/reports/synth_summary.txt
 
-$(build)/floorplan.hash: $(build)/1_synth.v flow/$(BLOCK)/floorplan.tcl $(setup) $(library) $(constraints) FORCE
+$(build)/floorplan.hash: $(build)/1_synth.v $(partition_views) flow/$(BLOCK)/floorplan.tcl $(setup) $(library) $(constraints) FORCE
 	$(call hash,$(openroad_version))
 $(build)/2_floorplan.odb: $(build)/floorplan.hash
 	$(openroad) -log $(build)/logs/2_floorplan.log flow/$(BLOCK)/floorplan.tcl > /dev/null
 	cat $(build)/reports/floorplan.txt
 
-$(build)/global_place.hash: $(build)/2_floorplan.odb flow/$(BLOCK)/global_place.tcl $(setup) $(library) $(constraints) FORCE
+$(build)/global_place.hash: $(build)/2_floorplan.odb $(partition_views) flow/$(BLOCK)/global_place.tcl $(setup) $(library) $(constraints) FORCE
 	$(call hash,$(openroad_version))
 $(build)/3_1_global_place.odb: $(build)/global_place.hash
 	$(openroad) -log $(build)/logs/3_1_global_place.log flow/$(BLOCK)/global_place.tcl > /dev/null
 	head -12 $(build)/reports/3_1_global_place.rpt
 
-$(build)/place.hash: $(build)/3_1_global_place.odb flow/$(BLOCK)/place.tcl $(setup) $(library) $(constraints) FORCE
+$(build)/place.hash: $(build)/3_1_global_place.odb $(partition_views) flow/$(BLOCK)/place.tcl $(setup) $(library) $(constraints) FORCE
 	$(call hash,$(openroad_version))
 $(build)/3_place.odb: $(build)/place.hash
 	$(openroad) -log $(build)/logs/3_place.log flow/$(BLOCK)/place.tcl > /dev/null
@@ -62,6 +65,15 @@ $(build)/cts_trial.hash: $(build)/3_place.odb flow/$(BLOCK)/clock.tcl $(setup) $
 $(build)/4_cts.odb: $(build)/cts_trial.hash
 	$(openroad) -log $(build)/logs/4_cts.log flow/$(BLOCK)/clock.tcl > /dev/null
 	head -12 $(build)/reports/4_cts.rpt
+
+# abstract and one timing model a corner, each in a session of its own
+$(build)/views.hash: $(build)/$(VIEW_STAGE).odb flow/$(BLOCK)/views.tcl $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version) $(VIEW_STAGE))
+$(build)/views/$(BLOCK).lef: $(build)/views.hash
+	for view in SS TT FF lef; do \
+	  VIEW=$$view $(openroad) -log $(build)/logs/views_$$view.log flow/$(BLOCK)/views.tcl > /dev/null; \
+	done
+	ls -l $(build)/views
 
 # floorplan and scan targets on the latest placed database
 check_floorplan:
@@ -76,3 +88,9 @@ clean:
 	rm -rf $(build)
 
 FORCE:
+
+# every landing's checks: model, tile unit test, four-state reset, bench and mutants of both levels,
+# the tile flow through global placement and the early sign-off runs
+.PHONY: ci
+ci:
+	bash tests/ci.sh

@@ -1,1 +1,1 @@
-localparam integer BQ_DEPTH = 8;
+localparam integer BQ_DEPTH = 4;

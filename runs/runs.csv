@@ -3,3 +3,5 @@ tile-01,dmma_tile,synth,,,,,,4050.2,"34,105 cells, 30,921 without buffers and ti
 tile-02,dmma_tile,place,38.1,0.0,2.6,0,not routed,4342.3,"setup at SS and hold at FF with ideal clocks; a second run from the floorplan gave the same figures; uncommitted tree"
 tile-03,dmma_tile,cts_trial,-8.3,-16.1,-49.1,,not routed,4464.5,"trial tree without timing repair; latency 154 to 362 ps, skew 208 ps; uncommitted tree"
 tile-04,dmma_tile,floorplan,,,,,,,"checks fed bad inputs; each failed as intended; uncommitted tree"
+tile-05,dmma_tile,synth,,,,,,3870.1,"BQ_DEPTH 4: 33,030 cells (29,930 without buffers and ties); 8: 34,105; 16: 36,458; depth 4 chosen, bench step_cycles 256"
+tile-06,dmma_tile,place,61.3,0.0,2.6,0,not routed,4141.2,"BQ_DEPTH 4; 35,529 placed cells, 58.05% at floorplan, die 49.680 x 149.040 um; setup at SS and hold at FF with ideal clocks"
