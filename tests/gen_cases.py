@@ -382,6 +382,36 @@ def addend_cases(product):
     return patterns
 
 
+def cell_step(script, cells, bank, b_slot, c_slot):
+    """Up to 32 independent fused operations, cell (r, j) with its own product at k = 8r + j and zeros elsewhere."""
+    a = zero_a()
+    b = [[NEGATIVE_ZERO] * 8 for _ in range(64)]
+    c = [[POSITIVE_ZERO] * 8 for _ in range(4)]
+    assert len(cells) <= 32
+    for index, (first, second, addend) in enumerate(cells):
+        assert finite(first) and finite(second)
+        r, j = divmod(index, 8)
+        a[r][index] = first
+        b[index][j] = second
+        c[r][j] = addend
+    script.load_a(bank, a)
+    script.load_b(b_slot, b)
+    script.load_c(c_slot, c)
+    script.mma(bank, b_slot, c_slot, init=True, drain=True)
+
+
+def scaled(significand, exponent, negative=False):
+    """Exact pattern of significand x 2^exponent."""
+    value = Fraction(significand) * Fraction(2) ** exponent
+    pattern = nearest(value)
+    assert exact(pattern) == value, (significand, exponent)
+    return negate(pattern) if negative else pattern
+
+
+def is_tie(value):
+    return value != 0 and (value / ulp_of(value)).denominator == 2
+
+
 def grid_step(script, rows, columns, cells, place, bank, b_slot, c_slot):
     """One step whose only nonzero product is A[r][place] x B[place][j], so that D[r][j] = fma(a_r, b_j, c_rj)."""
     a = [[POSITIVE_ZERO] * 64 for _ in range(4)]
@@ -470,6 +500,148 @@ def ieee_groups():
     return groups
 
 
+def tie_cells(rng):
+    """Exact ties with the addend from 52 binades above to 53 binades below the product."""
+    cells = []
+    for offset in range(52, -54, -1):
+        variants = [offset % 2 == 0]
+        if offset in (24, -8, -40):
+            variants = [True, False]
+        for adding in variants:
+            p = rng.randint(-900, 900)
+            if offset >= 1:
+                # a product of 2^p (1 + 2^(offset - 53)) holds the half unit of the addend's binade
+                first = scaled(1, p)
+                second = scaled((1 << 52) + (1 << (offset - 1)), -52)
+                if adding:
+                    fraction = 2 * rng.randrange(1 << 40)
+                else:
+                    fraction = (1 << min(51, 53 - offset)) + 2 * rng.randrange(1 << 20) + 1
+                addend = scaled((1 << 52) + fraction, p + offset - 52, negative=not adding)
+            else:
+                # an addend of 2^(p + offset) + 2^(p - 53) against 2^p or 1.75 x 2^p
+                first = scaled(1, p) if adding else scaled(7, p - 2)
+                second = scaled(1, 0)
+                if offset == 0:
+                    addend = scaled((1 << 52) + 1, p - 52)
+                elif offset == -53:
+                    addend = scaled(1, p - 53, negative=not adding)
+                else:
+                    addend = scaled((1 << (offset + 53)) + 1, p - 53, negative=not adding)
+            if rng.random() < 0.5:
+                first, addend = negate(first), negate(addend)
+            assert is_tie(exact(first) * exact(second) + exact(addend)), offset
+            cells.append((first, second, addend))
+
+    # ties of the product alone, with signed zero addends
+    for p in (-982, -950, -918, -886, -854, -1000, 0):
+        for odd in (False, True):
+            for zero in (POSITIVE_ZERO, NEGATIVE_ZERO):
+                first = scaled((1 << 52) + (1 if odd else 3), p - 52)
+                second = scaled(3, -1)
+                assert is_tie(exact(first) * exact(second))
+                if rng.random() < 0.5:
+                    first, second = negate(first), negate(second)
+                cells.append((first, second, zero))
+    return cells
+
+
+def cancellation(high, low, below, scale):
+    """Operands whose product the addend cancels down to +-2^(high + low + scale).
+
+    (2^52 + 2^high) (2^52 + 2^low) leaves 2^(high + low) above a 53-bit value,
+    and (2^52 + 2^high) (2^53 - 2^low) leaves -2^(high + low) below one.
+    """
+    first = scaled((1 << 52) + (1 << high), scale // 2)
+    if below:
+        second = scaled((1 << 53) - (1 << low), scale - scale // 2 - 1)
+        remainder = -(Fraction(2) ** (high + low + scale - 1))
+    else:
+        second = scaled((1 << 52) + (1 << low), scale - scale // 2)
+        remainder = Fraction(2) ** (high + low + scale)
+    total = remainder - exact(first) * exact(second)
+    addend = nearest(total)
+    assert exact(addend) == total, (high, low, below, scale)
+    return first, second, addend
+
+
+def cancellation_cells(rng):
+    """Sums whose leading bit falls at every place of the 106-bit product, in every column.
+
+    Row r of column j in the n-th group of 32 takes place 4n + r, cancelled from above
+    or from below in turn.
+    """
+    cells = []
+    for place in range(105):
+        for column in range(8):
+            below = place > 0 and (place + column) % 2 == 1
+            if below:
+                low = rng.randint(max(1, place - 52), min(52, place))
+            else:
+                low = rng.randint(max(0, place - 52), min(52, place))
+            first, second, addend = cancellation(place - low, low, below, rng.randint(-800, 700))
+            if rng.random() < 0.5:
+                first, addend = negate(first), negate(addend)
+            cells.append((first, second, addend))
+    return cells
+
+
+def limit_cells(rng):
+    """Results in the subnormal range with the exponent limit at every place of the window."""
+    cells = []
+
+    # cancellation below the smallest normal exponent
+    for window in range(57, 162):
+        place = max(0, min(104, 160 - window) - window % 3)
+        low = place // 2
+        scale = window - 1183
+        first, second, addend = cancellation(place - low, low, False, scale)
+        if rng.random() < 0.5:
+            first, addend = negate(first), negate(addend)
+        cells.append((first, second, addend))
+
+    # products that are subnormal on their own
+    for window in range(-2, 61):
+        scale = window - 1183
+        first = scaled((1 << 52) | rng.getrandbits(52), scale // 2)
+        second = scaled((1 << 52) | rng.getrandbits(52), scale - scale // 2)
+        addend = rng.choice([POSITIVE_ZERO, NEGATIVE_ZERO, MIN_SUBNORMAL, negate(MIN_SUBNORMAL), 0x3])
+        if rng.random() < 0.5:
+            first = negate(first)
+        cells.append((first, second, addend))
+    return cells
+
+
+def zero_product_step(script, rng, bank, b_slot, c_slot, zero_first):
+    """Every product is a zero, against operands up to the largest finite value and small addends."""
+
+    def zero():
+        return POSITIVE_ZERO if rng.random() < 0.5 else NEGATIVE_ZERO
+
+    def large():
+        roll = rng.random()
+        if roll < 0.15:
+            value = MAX_NORMAL
+        elif roll < 0.85:
+            value = rng.randint(1100, 2046) << 52 | rng.getrandbits(52)
+        else:
+            value = rng.randint(1, 1100) << 52 | rng.getrandbits(52)
+        return value | rng.getrandbits(1) << 63
+
+    a = [[zero() if zero_first else large() for _ in range(64)] for _ in range(4)]
+    b = [[large() if zero_first else zero() for _ in range(8)] for _ in range(64)]
+    small = [NEGATIVE_ZERO, POSITIVE_ZERO, MIN_SUBNORMAL, negate(MAX_SUBNORMAL), bits(2.0**-1000),
+             bits(-(2.0**-600)), bits(2.0**-200), bits(1.5 * 2.0**-300), bits(1.0), bits(-3.0), bits(2.0**-100),
+             bits(-(2.0**-52)), bits(2.0**-1022), bits(1.0 / 3.0 * 2.0**-900), bits(2.0**300), NEGATIVE_ZERO]
+    c = [[small[(5 * r + 3 * j + (0 if zero_first else 7)) % 16] for j in range(8)] for r in range(4)]
+    for j in range(8):
+        c[j % 4][j] = NEGATIVE_ZERO
+    script.load_a(bank, a)
+    script.load_b(b_slot, b)
+    script.load_c(c_slot, c)
+    script.mma(bank, b_slot, c_slot, init=True, drain=True)
+
+
 def build_ieee():
     script = Script("ieee", watchdog_us=200)
 
@@ -492,6 +664,15 @@ def build_ieee():
                     else:
                         cells[r][j] = rule(r, j, p)
             grid_step(script, rows, columns, cells, place, slot % 2, slot % 3, slot % 16)
+            slot += 1
+
+    rng = random.Random(19)
+    for zero_first in (True, False):
+        zero_product_step(script, rng, slot % 2, slot % 3, slot % 16, zero_first)
+        slot += 1
+    for cells in (tie_cells(rng), cancellation_cells(rng), limit_cells(rng)):
+        for start in range(0, len(cells), 32):
+            cell_step(script, cells[start : start + 32], slot % 2, slot % 3, slot % 16)
             slot += 1
     script.quiesce()
     return script
@@ -585,6 +766,14 @@ def build_chain():
     script.mma(1, 2, 1, init=True, drain=False)
     script.mma(0, 0, 1, init=False, drain=True)
     script.quiesce()
+
+    # the next drained step is ready while the result port still holds the last beats of one before
+    for after in (3, 4):
+        script.hold_results(400, after=after)
+        script.mma(0, 1, 2, init=True, drain=True)
+        script.mma(1, 2, 0, init=False, drain=True)
+        script.mma(0, 0, 3, init=True, drain=True)
+        script.quiesce()
     return script
 
 
