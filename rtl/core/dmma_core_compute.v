@@ -193,16 +193,35 @@ module dmma_core_compute (
   wire c_window = ~issue_valid | (issue_address >= 8'd16);
   wire c_want = fetch_valid & fetch_init & (fetch_c_count != 3'd4) & c_window;
   wire b_want = fetch_valid & ~fetch_b_done & ({27'd0, b_occupancy} < BQ_DEPTH);
+
+  // c of the queue head is read early in the step before it, which leaves the step boundary to b
+  reg  [2:0] ahead_c_count;
+  wire       ahead_c_want = queue_head_ready & queue_head[1] & (ahead_c_count != 3'd4) & fetch_valid & fetch_issued & ~fetch_b_done & (issue_address >= 8'd16);
   // a row write never waits, which lets the load path set ld_ready a cycle ahead. row writes come
   // at most every other cycle and delay a read by one cycle at most.
   wire c_read = c_want & ~row_write_valid;
   wire b_read = b_want & ~row_write_valid & ~c_want;
+  wire ahead_c_read = ahead_c_want & ~row_write_valid & ~c_want & ~b_want;
 
-  assign row_valid = row_write_valid | c_read | b_read;
+  reg [7:0] read_address;
+
+  always @(*) begin
+    if (row_write_valid) begin
+      read_address = row_write_address;
+    end else if (c_read) begin
+      read_address = {2'b11, fetch_c_slot, fetch_c_count[1:0]};
+    end else if (b_read) begin
+      read_address = {fetch_b_slot, fetch_b_count[5:0]};
+    end else begin
+      read_address = {2'b11, queue_head[5:2], ahead_c_count[1:0]};
+    end
+  end
+
+  assign row_valid = row_write_valid | c_read | b_read | ahead_c_read;
   assign row_write = row_write_valid;
-  assign row_kind = c_read;
-  assign row_row = fetch_c_count[1:0];
-  assign row_address = row_write_valid ? row_write_address : (c_read ? {2'b11, fetch_c_slot, fetch_c_count[1:0]} : {fetch_b_slot, fetch_b_count[5:0]});
+  assign row_kind = c_read | ahead_c_read;
+  assign row_row = c_read ? fetch_c_count[1:0] : ahead_c_count[1:0];
+  assign row_address = read_address;
 
   // interlock of the head load
   wire queue_earlier_0 = queue_valid_0 & ((queue_0[3:0] - head_mma_index) >= 4'd8);
@@ -258,6 +277,7 @@ module dmma_core_compute (
       fetch_issued <= 1'b0;
       fetch_c_count <= 3'd0;
       fetch_b_count <= 7'd0;
+      ahead_c_count <= 3'd0;
       issue_valid <= 1'b0;
       issue_address <= 8'd0;
       a_read_valid <= 1'b0;
@@ -316,7 +336,7 @@ module dmma_core_compute (
       if (fetch_load) begin
         fetch_valid <= 1'b1;
         fetch_issued <= 1'b0;
-        fetch_c_count <= 3'd0;
+        fetch_c_count <= ahead_c_count;
         fetch_b_count <= 7'd0;
       end else begin
         if (fetch_release) begin
@@ -334,6 +354,12 @@ module dmma_core_compute (
         if (b_read) begin
           fetch_b_count <= fetch_b_count + 7'd1;
         end
+      end
+
+      if (fetch_load) begin
+        ahead_c_count <= 3'd0;
+      end else if (ahead_c_read) begin
+        ahead_c_count <= ahead_c_count + 3'd1;
       end
 
       if (issue_take) begin
