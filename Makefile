@@ -66,14 +66,19 @@ $(build)/4_cts.odb: $(build)/cts_trial.hash
 	$(openroad) -log $(build)/logs/4_cts.log flow/$(BLOCK)/clock.tcl > /dev/null
 	head -12 $(build)/reports/4_cts.rpt
 
-# abstract and one timing model a corner, each in a session of its own
-$(build)/views.hash: $(build)/$(VIEW_STAGE).odb flow/$(BLOCK)/views.tcl $(setup) $(library) $(constraints) FORCE
-	$(call hash,$(openroad_version) $(VIEW_STAGE))
+# abstract and one timing model a corner, each in a session of its own, from the block's database as
+# it stands; the views never rerun the block's own flow
+$(build)/views.hash: flow/$(BLOCK)/views.tcl $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version) $(VIEW_STAGE) $(shell sha256sum $(build)/$(VIEW_STAGE).odb))
 $(build)/views/$(BLOCK).lef: $(build)/views.hash
 	for view in SS TT FF lef; do \
 	  VIEW=$$view $(openroad) -log $(build)/logs/views_$$view.log flow/$(BLOCK)/views.tcl > /dev/null; \
 	done
 	ls -l $(build)/views
+
+# views of a hardened block that the top reads, written when missing
+$(partition_views):
+	$(MAKE) BLOCK=$(word 2,$(subst /, ,$@)) views
 
 # floorplan and scan targets on the latest placed database
 check_floorplan:
@@ -94,3 +99,9 @@ FORCE:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# idle and full-load power of the tile on its trial tree, from a gate-level replay of the workload
+.PHONY: idle_power
+idle_power:
+	$(MAKE) BLOCK=dmma_tile cts_trial
+	bash flow/power/idle_power.sh

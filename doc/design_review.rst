@@ -42,7 +42,7 @@ failing case and the fix now in the plan, or in the interface specification wher
      - Under the rule that C may be written once the init element has passed the tile, C[2] or C[3] of the next step can land before rows 2 and 3 have read C in L1. The sustained workload then silently uses the next step's C.
      - medium
      - A write of C[r] lands only after the init element of row r has read C[r] in L1, and an earlier write is a protocol error.
-     - the tile assertion on C writes (dmma_tile) and bench run test=workload
+     - the tile assertion on C writes (dmma_tile), active in the tile unit test (tests/tile), and bench run test=workload
    * - R7, L1 and L3 do not fit the cycle
      - Scan flop setup and clock-to-QN of 130 to 200 ps at SS and the tile skew leave about 0.9 ns for logic. L1 as first planned took about 17 multiplexer delays (0.94 to 1.14 ns) and L3 about 16, and the loop cannot take a fifth stage while four rows interleave.
      - high
@@ -74,4 +74,14 @@ failing case and the fix now in the plan, or in the interface specification wher
      - The ``hclk`` domain is reset only while both ``hresetn`` and its two-register copy are low, and the synchronizer delay is counted in the minimum reset length.
      - bench run test=reset_ahb,seed=5 and test=reset_min,seed=3
 
-Every finding is open until the test or run named against it has passed.
+Results
+-------
+
+Every bench run named above passes on the RTL (``signoff run --only
+bench`` on both levels), the model test suite passes (91 tests), and the
+tile unit test passes with its assertions enabled (5,496 results, none of
+the five assertions fired). R7 rests on placed timing with ideal clocks and
+on no routed layout yet. R9 is recorded in runs/tile-05.rst (``BQ_DEPTH`` 4)
+and R10 in runs/tile-07.rst (idle share 2.2% of one tile on a trial tree, so
+no per-tile gate). The tile assertions are immediate assertions, which
+Verilator evaluates in the bench runs too, and none fired there.

@@ -61,10 +61,13 @@ measured              both   The counts of the first
 ====================  =====  ================================  ===============
 
 The planned counts are estimates. The first synthesis counts them, and
-``BQ_DEPTH`` (now 8) is then set within 4 to 16 to bring ``dmma_tile``
-nearest 26,000 cells. If the tile is still off with ``BQ_DEPTH`` set, the
-planned size is corrected, because no logic is added or removed to reach a
-size.
+``BQ_DEPTH`` is then set within 4 to 16 to bring ``dmma_tile`` nearest
+26,000 cells. If the tile is still off with ``BQ_DEPTH`` set, the planned
+size is corrected, because no logic is added or removed to reach a size.
+The first synthesis gave 33,030, 34,105 and 36,458 tile cells at depths 4,
+8 and 16 (runs/tile-05.rst), so ``BQ_DEPTH`` is 4 and the tile's planned
+size is corrected to the measured count. The core's own logic synthesizes
+to about 11,500 cells (runs/core-01.rst).
 
 Memories
 --------
@@ -343,7 +346,8 @@ clock tree built on the first placed database, with idle and full-load
 standard-cell power taken from the workload's two power windows. If the
 share is over 10%, a gate per tile is added in the core, driven by the
 sequencer, with its delay counted in the trunk's share of the insertion
-delay.
+delay. The trial tree of the tile gave an idle share of 2.2% on the
+workload (runs/tile-07.rst), so no per-tile gate is added.
 
 Timing and power budgets
 ------------------------

@@ -11,7 +11,8 @@ set targets {
   dmma_core {
     top_layer M7 supply_layer M9 tap_reach 30.0
     sides {west {cmd_* ld_*} east {res_*} south {clk hclk rst_n hresetn ahb_* scan_*}}
-    pairs {} macro_orientations {R0}
+    pairs {} macro_orientations {dmma_tile R0 fakeram_256x64 {R0 MY}}
+    row {master dmma_tile max_channel 10.0 east {a_out_* dr_out_*}}
   }
 }
 set target [dict get $targets $design]
@@ -20,6 +21,10 @@ proc fault {message} {
   global faults
   puts "FAIL $message"
   incr faults
+}
+proc pin_layer {mterm} {
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  [$box getTechLayer] getName
 }
 proc matches {name patterns} {
   foreach pattern $patterns {
@@ -184,7 +189,9 @@ set macros 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     incr macros
-    if {[$inst getOrient] ni [dict get $target macro_orientations]} {
+    set allowed [dict get $target macro_orientations]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $allowed $master] || [$inst getOrient] ni [dict get $allowed $master]} {
       fault "[$inst getName] is in [$inst getOrient]"
     }
     set halo [$inst getHalo]
@@ -194,6 +201,65 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$macros macros"
+
+# tile row: one height, channels within the limit, and each east pin facing its partner on the next
+# tile across the channel, on the same layer and track
+if {[dict exists $target row]} {
+  set row [dict get $target row]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [dict get $row master]} {
+      lappend tiles [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
+  set facing 0
+  for {set index 1} {$index < [llength $tiles]} {incr index} {
+    set west [lindex $tiles [expr {$index - 1}]]
+    set east [lindex $tiles $index]
+    set channel [expr {([[$east getBBox] xMin] - [[$west getBBox] xMax]) / double($dbu)}]
+    if {$channel <= 0 || $channel > [dict get $row max_channel]} {
+      fault [format "channel between %s and %s is %.3f um" [$west getName] [$east getName] $channel]
+    }
+    if {[[$east getBBox] yMin] != [[$west getBBox] yMin]} {
+      fault "[$east getName] is not level with [$west getName]"
+    }
+    set astray {}
+    foreach iterm [$west getITerms] {
+      if {![matches [[$iterm getMTerm] getName] [dict get $row east]]} {
+        continue
+      }
+      set name "[$west getName]/[[$iterm getMTerm] getName]"
+      set partner NULL
+      if {[$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other getInst] eq $east} {
+            set partner $other
+          }
+        }
+      }
+      if {$partner eq "NULL"} {
+        fault "$name does not reach [$east getName]"
+        continue
+      }
+      set out [$iterm getBBox]
+      set in [$partner getBBox]
+      set out_layer [pin_layer [$iterm getMTerm]]
+      set in_layer [pin_layer [$partner getMTerm]]
+      if {[$out xMax] != [[$west getBBox] xMax] || [$in xMin] != [[$east getBBox] xMin] ||
+          [$out yMin] != [$in yMin] || [$out yMax] != [$in yMax] || $out_layer ne $in_layer} {
+        lappend astray [format "%s on %s at %.3f um faces %s/%s on %s at %.3f um" $name $out_layer \
+          [expr {[$out yMin] / double($dbu)}] [$east getName] [[$partner getMTerm] getName] $in_layer [expr {[$in yMin] / double($dbu)}]]
+        continue
+      }
+      incr facing
+    }
+    if {[llength $astray]} {
+      fault "[llength $astray] pins of [$west getName] do not face their partners, first [lindex [lsort -dictionary $astray] 0]"
+    }
+  }
+  puts "[llength $tiles] tiles in the row, $facing pins facing their partners"
+}
 
 # scan flops and taps
 set plain 0

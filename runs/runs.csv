@@ -5,3 +5,8 @@ tile-03,dmma_tile,cts_trial,-8.3,-16.1,-49.1,,not routed,4464.5,"trial tree with
 tile-04,dmma_tile,floorplan,,,,,,,"checks fed bad inputs; each failed as intended; uncommitted tree"
 tile-05,dmma_tile,synth,,,,,,3870.1,"BQ_DEPTH 4: 33,030 cells (29,930 without buffers and ties); 8: 34,105; 16: 36,458; depth 4 chosen, bench step_cycles 256"
 tile-06,dmma_tile,place,61.3,0.0,2.6,0,not routed,4141.2,"BQ_DEPTH 4; 35,529 placed cells, 58.05% at floorplan, die 49.680 x 149.040 um; setup at SS and hold at FF with ideal clocks"
+tile-07,dmma_tile,cts_trial,110.4,0.0,-31.8,,not routed,4504.8,"idle share 2.2% of standard-cell power at TT (0.296 of 13.445 mW, placement parasitics), gate-level replay of the workload with all 129,176 pins annotated; no per-tile gate; uncommitted tree"
+core-01,dmma_core,synth,,,,,,1774.7,"11,541 cells, 10,922 without buffers and ties, 4,371 flops, 52 clock gates, SLVT 2.1%; tile views from the placed tile, clock tree latency zeroed; uncommitted tree"
+core-02,dmma_core,place,111.5,0.0,-21.1,0,not routed,2666.0,"die 530.928 x 211.410 um, channels 8.208 um; setup at SS with the tile's SS view and the SRAM derated 10%, hold at FF, ideal clocks; a second run gave the same figures; uncommitted tree"
+core-03,dmma_core,floorplan,,,,,,,"checks fed bad inputs; each failed as intended; tile placed with the committed and the changed flow library gave identical results; uncommitted tree"
+core-04,dmma_core,place,272.2,0.0,-17.1,0,not routed,2675.4,"compute engine reading C after 16 elements, second design repair after timing repair; a second run gave the same figures; early sign-off PARTIAL, all five judged checks passed; uncommitted tree"

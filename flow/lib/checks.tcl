@@ -1,8 +1,40 @@
-# check_setup reports nothing on a fully constrained design; options narrow it to some checks
+# check_setup reports nothing on a fully constrained design; options narrow it to some checks, and
+# -allow names pins, or patterns, that may be reported, which drops a warning left without others
 proc check_constraints {args} {
+  set allowed {}
+  set index [lsearch $args -allow]
+  if {$index >= 0} {
+    set allowed [lindex $args [expr {$index + 1}]]
+    set args [lreplace $args $index [expr {$index + 1}]]
+  }
   utl::redirectStringBegin
   check_setup -verbose {*}$args
-  set report [string trim [utl::redirectStringEnd]]
+  set groups {}
+  foreach line [split [string trim [utl::redirectStringEnd]] \n] {
+    if {![string match "  *" $line]} {
+      lappend groups [list $line {} 0]
+      continue
+    }
+    lassign [lindex $groups end] header items dropped
+    set name [string trim $line]
+    if {$name in $allowed || [lsearch -exact [lmap pattern $allowed {string match $pattern $name}] 1] >= 0} {
+      incr dropped
+    } else {
+      lappend items $line
+    }
+    lset groups end [list $header $items $dropped]
+  }
+  set lines {}
+  foreach group $groups {
+    lassign $group header items dropped
+    if {$dropped && [llength $items]} {
+      append header " $dropped of them allowed."
+    }
+    if {[llength $items] || !$dropped} {
+      lappend lines $header {*}$items
+    }
+  }
+  set report [join $lines \n]
   if {$report ne ""} {
     puts $report
     utl::error FLW 930 "check_setup is not clean"

@@ -9,13 +9,25 @@ suppress_message STA 1111
 source $platform_dir/liberty_suppressions.tcl
 
 proc read_libraries {} {
-  global vt_list
+  global vt_list platform_dir
   define_corners ss ff
   foreach file [liberty_files SS $vt_list] {
     read_liberty -corner ss $file
   }
   foreach file [liberty_files FF $vt_list] {
     read_liberty -corner ff $file
+  }
+
+  # SRAMs have one typical view for both corners, hardened partitions a view each
+  if {[info exists ::macros]} {
+    foreach macro $::macros {
+      read_liberty -corner ss $platform_dir/lib/NLDM/$macro.lib
+      read_liberty -corner ff $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+  if {[info exists ::partition_liberty]} {
+    read_liberty -corner ss [dict get $::partition_liberty SS]
+    read_liberty -corner ff [dict get $::partition_liberty FF]
   }
 }
 

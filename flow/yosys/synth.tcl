@@ -93,7 +93,11 @@ foreach vt $vt_list {
   puts $summary [format "%-28s %d (%.1f%%)" "$vt cells" $number [expr {100.0 * $number / $cells}]]
 }
 set stat [open $build/reports/synth_stat.txt]
-regexp {Chip area for module[^:]*:\s*([0-9.]+)} [read $stat] -> area
+set text [read $stat]
+# with kept hierarchy the whole block's area is the top module's line
+if {![regexp {Chip area for top module[^:]*:\s*([0-9.]+)} $text -> area]} {
+  regexp {Chip area for module[^:]*:\s*([0-9.]+)} $text -> area
+}
 close $stat
 puts $summary [format "%-28s %.1f um2" area $area]
 close $summary

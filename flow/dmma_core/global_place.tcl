@@ -1,0 +1,32 @@
+source flow/lib/flow.tcl
+source flow/lib/checks.tcl
+
+load_design 2_floorplan
+set_dont_use $dont_use_placed
+
+# the tile views carry no scan arcs until the tile chains are stitched, and check_setup does not
+# count the set_max_delay that bounds the first stage of the reset synchronizer
+set tile_scan_outputs [lmap port [get_ports -of_objects [get_nets -of_objects [get_pins u_tile_*/scan_out*]]] {get_full_name $port}]
+set unconstrained [concat $tile_scan_outputs {u_reset_sync.stage1*}]
+
+# port buffers; buffer_ports leaves out scan_en, which case analysis holds
+buffer_ports
+set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$enable getName] -buffer_name scan_en_buffer -net_name scan_en_buffered
+global_connect
+
+# timing-driven placement keeps the buffers of its own repair, which need their supplies
+global_placement -timing_driven -routability_driven -density $place_density
+global_connect
+estimate_parasitics -placement
+
+check_constraints -allow $unconstrained
+check_macros {R0 MY}
+check_supplies -floorplanning
+report_stage 3_1_global_place
+save_design 3_1_global_place
+
+# shift constraints; OpenSTA passes no edge through a clock gate whose SE is held high, so the
+# registers behind the gates stay untimed here and are left to sign-off
+read_constraints $sdc_shift
+check_constraints -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
