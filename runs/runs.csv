@@ -10,3 +10,5 @@ core-01,dmma_core,synth,,,,,,1774.7,"11,541 cells, 10,922 without buffers and ti
 core-02,dmma_core,place,111.5,0.0,-21.1,0,not routed,2666.0,"die 530.928 x 211.410 um, channels 8.208 um; setup at SS with the tile's SS view and the SRAM derated 10%, hold at FF, ideal clocks; a second run gave the same figures; uncommitted tree"
 core-03,dmma_core,floorplan,,,,,,,"checks fed bad inputs; each failed as intended; tile placed with the committed and the changed flow library gave identical results; uncommitted tree"
 core-04,dmma_core,place,272.2,0.0,-17.1,0,not routed,2675.4,"compute engine reading C after 16 elements, second design repair after timing repair; a second run gave the same figures; early sign-off PARTIAL, all five judged checks passed; uncommitted tree"
+tile-08,dmma_tile,place,121.3,0.0,2.6,0,not routed,4381.0,"clean checkout of 4e07005: 34,688 synthesized cells, 36,241 placed, die 51.408 x 155.250 um, 58.03% at floorplan, SLVT 2.6%; ideal clocks; equal to the figures of the working tree"
+core-05,dmma_core,place,272.2,0.0,-17.1,0,not routed,73546.6,"clean checkout of 4e07005: 11,539 synthesized core cells, die 530.928 x 211.410 um, channels 8.208 um, SLVT 0.4%; hold misses are SRAM inputs before hold repair; ideal clocks; area counts the tiles and SRAMs"
