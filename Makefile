@@ -84,6 +84,11 @@ $(partition_views):
 check_floorplan:
 	$(openroad) -log $(build)/logs/check_floorplan.log flow/check_floorplan.tcl
 
+# every chain shifted through the placed netlist at 10 ns
+.PHONY: scan_sim
+scan_sim:
+	bash flow/scan/shift_sim.sh
+
 # the flow of the tile through global placement, with its constraint, supply and macro checks
 ci-tile:
 	$(MAKE) BLOCK=dmma_tile global_place

@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 
 # targets of the plan, against which the flow's settings and databases are held
 set targets {
@@ -7,12 +8,14 @@ set targets {
     sides {west {a_in_* dr_in_*} east {a_out_* dr_out_*} south {fd_* clk rst_n scan_*}}
     lower {a_in_* a_out_*} upper {dr_in_* dr_out_*} pairs {a_in_ a_out_ dr_in_ dr_out_}
     macro_orientations {}
+    chains {clk {0 1 2 3}}
   }
   dmma_core {
     top_layer M7 supply_layer M9 tap_reach 30.0
     sides {west {cmd_* ld_*} east {res_*} south {clk hclk rst_n hresetn ahb_* scan_*}}
     pairs {} macro_orientations {dmma_tile R0 fakeram_256x64 {R0 MY}}
     row {master dmma_tile max_channel 10.0 east {a_out_* dr_out_*}}
+    chains {clk {32 33 34 35 36 37 38} hclk {39}}
   }
 }
 set target [dict get $targets $design]
@@ -340,6 +343,90 @@ if {$flops && $enable_port ne "NULL"} {
   if {$reached != $flops} {
     fault "scan_en reaches $reached of $flops scan enables"
   }
+}
+
+# scan chains: each scan_in reaches its scan_out through flops of one clock, SI to QN with buffers
+# between, and balanced within the clock
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $cell]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[string match SDFH* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $inst
+      }
+    }
+  }
+  return $loads
+}
+set on_chain {}
+dict for {clock chains} [dict get $target chains] {
+  set lengths {}
+  foreach chain $chains {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      fault "scan_in\[$chain\] is missing"
+      continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last NULL
+    set ended 0
+    while {1} {
+      set loads [scan_loads $net]
+      if {"scan_out\[$chain\]" in $loads} {
+        set ended [expr {[llength $loads] == 1}]
+        break
+      }
+      if {[llength $loads] != 1 || [string match scan_out* [lindex $loads 0]]} {
+        break
+      }
+      set last [lindex $loads 0]
+      if {[dict exists $on_chain $last]} {
+        break
+      }
+      dict set on_chain $last $chain
+      if {[clock_root [$last findITerm CLK]] ne $clock} {
+        fault "[$last getName] on chain $chain is not clocked by $clock"
+      }
+      incr length
+      set net [[$last findITerm QN] getNet]
+    }
+    if {!$ended} {
+      fault "chain $chain breaks after $length flops"
+    } elseif {$last ne "NULL" && [regexp {\.stage1\\?\[} [$last getName]]} {
+      fault "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+  }
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fault "$clock chains are unbalanced, lengths [join $lengths {, }]"
+  }
+  puts "$clock chains [join $chains {, }], lengths [join [lsort -unique -integer $lengths] { and }]"
+}
+if {[dict size $on_chain] != $flops} {
+  fault "[expr {$flops - [dict size $on_chain]}] of $flops scan flops are on no chain"
 }
 
 if {$faults} {

@@ -1,13 +1,12 @@
 source flow/lib/flow.tcl
 source flow/lib/checks.tcl
+source flow/lib/scan.tcl
 
 load_design 2_floorplan
 set_dont_use $dont_use_placed
 
-# the tile views carry no scan arcs until the tile chains are stitched, and check_setup does not
-# count the set_max_delay that bounds the first stage of the reset synchronizer
-set tile_scan_outputs [lmap port [get_ports -of_objects [get_nets -of_objects [get_pins u_tile_*/scan_out*]]] {get_full_name $port}]
-set unconstrained [concat $tile_scan_outputs {u_reset_sync.stage1*}]
+# check_setup does not count the set_max_delay that bounds the first stage of the reset synchronizer
+set unconstrained {u_reset_sync.stage1*}
 
 # port buffers; buffer_ports leaves out scan_en, which case analysis holds
 buffer_ports
@@ -17,6 +16,10 @@ global_connect
 
 # timing-driven placement keeps the buffers of its own repair, which need their supplies
 global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains by location
+stitch_scan_chains clk {32 33 34 35 36 37 38} fan
+stitch_scan_chains hclk {39} fan
 global_connect
 estimate_parasitics -placement
 

@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/lib/checks.tcl
+source flow/lib/scan.tcl
 
 load_design 2_floorplan
 set_dont_use $dont_use_placed
@@ -12,6 +13,9 @@ global_connect
 
 # timing-driven placement keeps the buffers of its own repair, which need their supplies
 global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains by location
+stitch_scan_chains clk {0 1 2 3}
 global_connect
 estimate_parasitics -placement
 

@@ -41,3 +41,181 @@ proc swap_scan_flops {enable_port tie_cell} {
   utl::info FLW 910 "$count flops moved to their scan twins"
   return $count
 }
+
+# clock port that reaches a pin through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# tie cells and buffers left without a load once the chains take their nets
+proc prune_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    prune_net $input
+  }
+}
+
+proc compare_distance {distances first second} {
+  set difference [expr {[dict get $distances $first] - [dict get $distances $second]}]
+  expr {$difference < 0 ? -1 : $difference > 0}
+}
+
+proc synchronizer_flop {inst} {
+  regexp {\.stage[12]\\?\[} [$inst getName]
+}
+
+# The flops of one clock are cut into balanced chains. With the serpentine order, they follow vertical
+# strips of their bounding box, two strips a chain, so that each chain starts and ends near the south
+# edge under it. With the fan order, each chain takes an equal share of the angle around the chains'
+# ports and runs out along one half of it and back along the other, for ports that lie together.
+# The last flop of a chain takes over the scan_out buffer from the RTL's tie.
+proc stitch_scan_chains {clock chains {method serpentine}} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_root [$inst findITerm CLK]] eq $clock} {
+      lappend flops $inst
+    }
+  }
+  set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+  set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+  set keys {}
+  if {$method eq "serpentine"} {
+    set strip_count [expr {2 * [llength $chains]}]
+    set left [tcl::mathfunc::min {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    set strip_width [expr {([tcl::mathfunc::max {*}$xs] - $left + 1) / double($strip_count)}]
+    foreach flop $flops x $xs y $ys {
+      set strip [expr {int(($x - $left) / $strip_width)}]
+      set height [expr {$strip % 2 ? $top - $y : $y - $bottom}]
+      lappend keys [list $strip $height $flop]
+    }
+    set order [lmap key [lsort -integer -index 0 [lsort -real -index 1 $keys]] {lindex $key 2}]
+  } else {
+    set port_xs {}
+    set port_ys {}
+    foreach chain $chains {
+      foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        lappend port_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend port_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    set port_x [expr {[tcl::mathop::+ {*}$port_xs] / double([llength $port_xs])}]
+    set port_y [expr {[tcl::mathop::+ {*}$port_ys] / double([llength $port_ys])}]
+    foreach flop $flops x $xs y $ys {
+      lappend keys [list [expr {atan2($y - $port_y, $x - $port_x)}] [expr {hypot($x - $port_x, $y - $port_y)}] $flop]
+    }
+    set keys [lsort -real -index 0 $keys]
+    set order [lmap key $keys {lindex $key 2}]
+    set distances [dict create {*}[concat {*}[lmap key $keys {list [lindex $key 2] [lindex $key 1]}]]]
+  }
+
+  set count [llength $chains]
+  set total [llength $order]
+  set start 0
+  set lengths {}
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [lindex $chains $index]
+    set length [expr {$total / $count + ($index < $total % $count)}]
+    set members [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
+    if {$method ne "serpentine"} {
+      set half [expr {$length / 2}]
+      set out [lsort -command [list compare_distance $distances] [lrange $members 0 [expr {$half - 1}]]]
+      set back [lsort -decreasing -command [list compare_distance $distances] [lrange $members $half end]]
+      set members [concat $out $back]
+    }
+
+    # a synchronizer flop never ends a chain
+    set last [expr {$length - 1}]
+    for {set position $last} {$position >= 0 && [synchronizer_flop [lindex $members $position]]} {incr position -1} {}
+    if {$position < 0} {
+      utl::error FLW 912 "scan chain $chain holds synchronizer flops only"
+    }
+    if {$position != $last} {
+      set flop [lindex $members $position]
+      set members [lreplace $members $position $position]
+      lappend members $flop
+    }
+
+    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $members {
+      set input [$flop findITerm SI]
+      set tie [$input getNet]
+      $input disconnect
+      prune_net $tie
+      $input connect $source
+      set output [$flop findITerm QN]
+      set source [$output getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "[$flop getName]_scan"]
+        $output connect $source
+      }
+    }
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set driver NULL
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 913 "scan_out\[$chain\] is not driven by a buffer"
+    }
+    set input [$driver findITerm A]
+    set tie [$input getNet]
+    $input disconnect
+    prune_net $tie
+    $input connect $source
+    lappend lengths $length
+  }
+  utl::info FLW 911 "$total $clock flops on chains [join $chains {, }], lengths [join [lsort -unique $lengths] { and }]"
+}
