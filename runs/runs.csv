@@ -12,3 +12,5 @@ core-03,dmma_core,floorplan,,,,,,,"checks fed bad inputs; each failed as intende
 core-04,dmma_core,place,272.2,0.0,-17.1,0,not routed,2675.4,"compute engine reading C after 16 elements, second design repair after timing repair; a second run gave the same figures; early sign-off PARTIAL, all five judged checks passed; uncommitted tree"
 tile-08,dmma_tile,place,121.3,0.0,2.6,0,not routed,4381.0,"clean checkout of 4e07005: 34,688 synthesized cells, 36,241 placed, die 51.408 x 155.250 um, 58.03% at floorplan, SLVT 2.6%; ideal clocks; equal to the figures of the working tree"
 core-05,dmma_core,place,272.2,0.0,-17.1,0,not routed,73546.6,"clean checkout of 4e07005: 11,539 synthesized core cells, die 530.928 x 211.410 um, channels 8.208 um, SLVT 0.4%; hold misses are SRAM inputs before hold repair; ideal clocks; area counts the tiles and SRAMs"
+tile-09,dmma_tile,place,73.4,0.0,-7.8,0,not routed,,"clean checkout of 1361688: scan chains stitched by placement, 4 chains of 667; hold misses on scan_in ports to the first SI before hold repair; ideal clocks; scan_sim 4 passed"
+core-06,dmma_core,place,249.3,0.0,-13.5,0,not routed,,"clean checkout of 1361688: chains 32-38 of 608 and 609 on clk, chain 39 of 113 on hclk; one slew miss (343 ps against 320 on a repair buffer); ideal clocks; scan_sim 40 passed"

@@ -10,15 +10,15 @@ gather and an AHB-Lite slave. A step takes 256 cycles, back to back.
 
 <img src="runs/dmma_tile_place.png" alt="dmma_tile after placement" width="120">
 
-`dmma_tile` after placement (run tile-08), 51.4 x 155.3 um, with its A and
+`dmma_tile` after placement (run tile-09), 51.4 x 155.3 um, with its A and
 drain pins on the west and east edges and its feeder pins on the south edge.
 
 ## Status
 
 The design is not signed off. The RTL, its testbench and both levels up to
-placement at 1.25 ns are done. Scan chains, clock trees, routing, GDS, the
-hand-off views and the full sign-off run are still to come, and RTL freeze
-is not declared.
+placement at 1.25 ns with stitched scan chains are done. Clock trees, hold
+repair, routing, GDS, the hand-off views and the full sign-off run are still
+to come, and RTL freeze is not declared.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -27,14 +27,16 @@ is not declared.
 | mutants, all modules / control | 26 of 30 / 14 of 20 | core 29 / 18, tile 30 / 17 | `make ci` | 4e07005 |
 | tile size | 26,000 cells planned | 34,688 synthesized (30,362 without buffers and ties) at `BQ_DEPTH` 4 | tile-05, tile-08 | 4e07005 |
 | core size | 14,000 cells planned | 11,539 synthesized (10,920 without buffers and ties) | core-05 | 4e07005 |
-| placed setup WNS at SS, tile | -62 ps or better at placement | +121.3 ps, ideal clocks | tile-08 | 4e07005 |
-| placed setup WNS at SS, core | -62 ps or better at placement | +272.2 ps, ideal clocks | core-05 | 4e07005 |
-| tile utilization and aspect | 58%, 3:1 | 58.03%, 51.408 x 155.250 um | tile-08 | 4e07005 |
+| placed setup WNS at SS, tile | -62 ps or better at placement | +73.4 ps with scan chains, ideal clocks | tile-09 | 1361688 |
+| placed setup WNS at SS, core | -62 ps or better at placement | +249.3 ps with scan chains, ideal clocks | core-06 | 1361688 |
+| tile utilization and aspect | 58%, 3:1 | 58.03%, 51.408 x 155.250 um | tile-09 | 1361688 |
 | west and east tile pins paired | same offset and layer | all 139 pairs, and 973 pins facing across the core's channels | rebuild-01 | 4e07005 |
-| SLVT share | 35% per block at most | tile 2.6%, core 0.4% after placement | tile-08, core-05 | 4e07005 |
+| SLVT share | 35% per block at most | tile 2.8%, core 0.4% after placement | tile-09, core-06 | 1361688 |
 | idle standard-cell power | 15% of full load at most (10% decides the per-tile gate) | 2.2% of one tile on a trial tree (estimate), so no per-tile gate | tile-07 | 4e07005 |
 | insertion delay, skew | 350 / 595 ps, 80 / 100 ps | not built (trial tree 142 to 335 ps, 193 ps skew, unrepaired) | tile-07 | |
-| hold at FF, scan chains, routing, DRC, LVS, IR drop, Liberty against flat timing | as in the specification | not run | | |
+| scan chains | balanced, stitched by placement | tile 4 x 667, core 7 x 608 or 609 on clk and 1 x 113 on hclk, every chain shifts (`make scan_sim`) | scan-01 | 1361688 |
+| hold at FF | met after repair | not repaired yet: tile -7.8 ps, core -13.5 ps at placement | tile-09, core-06 | 1361688 |
+| routing, DRC, LVS, IR drop, Liberty against flat timing | as in the specification | not run | | |
 
 Figures come from the runs named; their records are in runs/, with the table
 of all runs in runs/runs.csv.
@@ -78,6 +80,7 @@ The flow runs by stage, each stage saving a database under build/BLOCK:
     make views BLOCK=dmma_tile
     make place BLOCK=dmma_core THREADS=4
     make check_floorplan BLOCK=dmma_core
+    make scan_sim BLOCK=dmma_tile
     make idle_power
 
 ## Known weaknesses
