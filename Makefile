@@ -1,8 +1,10 @@
 BLOCK ?= dmma_tile
 THREADS ?= 4
+# the detailed router's result follows its thread count, which is pinned
+ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-VIEW_STAGE ?= 3_place
+VIEW_STAGE ?= 6_final
 export BLOCK THREADS FLOW_HOME PLACED_DB VIEW_STAGE
 
 SHELL := bash
@@ -26,13 +28,15 @@ define hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: synth floorplan global_place place cts_trial views check_floorplan ci-tile clean FORCE
+.PHONY: synth floorplan global_place place cts route final views check_floorplan ci-tile clean FORCE
 
 synth: $(build)/1_synth.v
 floorplan: $(build)/2_floorplan.odb
 global_place: $(build)/3_1_global_place.odb
 place: $(build)/3_place.odb
-cts_trial: $(build)/4_cts.odb
+cts: $(build)/4_cts.odb
+route: $(build)/5_route.odb
+final: $(build)/6_final.gds $(build)/views/$(BLOCK).lef
 views: $(build)/views/$(BLOCK).lef
 
 $(build)/synth.hash: $(sources) $(setup) flow/lib/asap7.tcl $(wildcard flow/yosys/*) FORCE
@@ -60,23 +64,60 @@ $(build)/3_place.odb: $(build)/place.hash
 	$(PYTHON_EXE) flow/layout_image.py $(build)/3_place.def $(build)/3_place.png
 	head -16 $(build)/reports/3_place.rpt
 
-$(build)/cts_trial.hash: $(build)/3_place.odb flow/$(BLOCK)/clock.tcl $(setup) $(library) $(constraints) FORCE
+$(build)/cts.hash: $(build)/3_place.odb flow/$(BLOCK)/clock.tcl $(setup) $(library) $(constraints) FORCE
 	$(call hash,$(openroad_version))
-$(build)/4_cts.odb: $(build)/cts_trial.hash
+$(build)/4_cts.odb: $(build)/cts.hash
 	$(openroad) -log $(build)/logs/4_cts.log flow/$(BLOCK)/clock.tcl > /dev/null
 	head -12 $(build)/reports/4_cts.rpt
 
-# abstract and one timing model a corner, each in a session of its own, from the block's database as
-# it stands; the views never rerun the block's own flow
-$(build)/views.hash: flow/$(BLOCK)/views.tcl $(setup) $(library) $(constraints) FORCE
-	$(call hash,$(openroad_version) $(VIEW_STAGE) $(shell sha256sum $(build)/$(VIEW_STAGE).odb))
+$(build)/route.hash: $(build)/4_cts.odb $(partition_views) flow/$(BLOCK)/route.tcl $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version) $(ROUTE_THREADS))
+$(build)/5_route.odb: $(build)/route.hash
+	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(build)/logs/5_route.log \
+	  flow/$(BLOCK)/route.tcl > /dev/null
+	head -12 $(build)/reports/5_1_global_route.rpt
+
+$(build)/final.hash: $(build)/5_route.odb $(partition_views) flow/$(BLOCK)/final.tcl $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version))
+$(build)/6_final.odb: $(build)/final.hash
+	$(openroad) -log $(build)/logs/6_final.log flow/$(BLOCK)/final.tcl > /dev/null
+	head -16 $(build)/reports/6_final.rpt
+
+# Stream out by KLayout with the platform's layer map; the technology file finds the LEFs from the
+# folder of the DEF. Wires are read as joined paths, since a route whose end segment is shorter than
+# half its width is otherwise split wrongly, and such end stubs are dropped first (see the script).
+platform := $(FLOW_HOME)/platforms/asap7
+cell_gds := $(foreach vt,L R SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+partition_gds := $(shell printf 'source %s\nputs [expr {[info exists partition_gds] ? $$partition_gds : ""}]\n' $(setup) | tclsh)
+partition_lef_file := $(shell printf 'source %s\nputs [expr {[info exists partition_lef] ? $$partition_lef : ""}]\n' $(setup) | tclsh)
+$(build)/6_final.gds: $(build)/6_final.odb $(partition_gds) flow/gds/trim_short_ends.py
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform)/KLayout/asap7.lyt \
+	  --output $(build)/klayout.lyt --reference-dir $(build) \
+	  --lef-files $(platform)/lef/asap7_tech_1x_201209.lef $(wildcard $(platform)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(platform)/lef/fakeram_256x64.lef $(partition_lef_file)
+	sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $(build)/klayout.lyt
+	$(PYTHON_EXE) flow/gds/trim_short_ends.py $(build)/6_final.def $(platform)/lef/asap7_tech_1x_201209.lef \
+	  $(build)/6_final_stream.def
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(build)/6_final_stream.def \
+	  -rd in_files="$(cell_gds) $(partition_gds)" -rd seal_file= -rd out_file=$(build)/6_final_new.gds \
+	  -rd tech_file=$(build)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(build)/logs/6_gds.log
+	mv $(build)/6_final_new.gds $@
+	$(PYTHON_EXE) flow/layout_image.py $(build)/6_final.def $(build)/6_final.png
+
+# abstract and one timing model a corner, each in a session of its own
+$(build)/views.hash: $(build)/$(VIEW_STAGE).odb flow/views.tcl $(partition_views) $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version) $(VIEW_STAGE))
 $(build)/views/$(BLOCK).lef: $(build)/views.hash
 	for view in SS TT FF lef; do \
-	  VIEW=$$view $(openroad) -log $(build)/logs/views_$$view.log flow/$(BLOCK)/views.tcl > /dev/null; \
+	  VIEW=$$view $(openroad) -log $(build)/logs/views_$$view.log flow/views.tcl > /dev/null; \
 	done
 	ls -l $(build)/views
 
-# views of a hardened block that the top reads, written when missing
+# views and layout of a hardened block that the top reads, made when missing
+$(partition_gds):
+	$(MAKE) BLOCK=$(word 2,$(subst /, ,$@)) final
+
 $(partition_views):
 	$(MAKE) BLOCK=$(word 2,$(subst /, ,$@)) views
 
@@ -84,7 +125,7 @@ $(partition_views):
 check_floorplan:
 	$(openroad) -log $(build)/logs/check_floorplan.log flow/check_floorplan.tcl
 
-# every chain shifted through the placed netlist at 10 ns
+# every chain shifted through the final netlist at 10 ns
 .PHONY: scan_sim
 scan_sim:
 	bash flow/scan/shift_sim.sh
@@ -105,8 +146,13 @@ FORCE:
 ci:
 	bash tests/ci.sh
 
-# idle and full-load power of the tile on its trial tree, from a gate-level replay of the workload
+# idle and full-load power of the routed tile, from a gate-level replay of the workload
 .PHONY: idle_power
 idle_power:
-	$(MAKE) BLOCK=dmma_tile cts_trial
+	$(MAKE) BLOCK=dmma_tile final
 	bash flow/power/idle_power.sh
+
+# both levels to GDS and views, the sign-off command on each and the project's own checks
+.PHONY: signoff
+signoff:
+	bash flow/signoff.sh

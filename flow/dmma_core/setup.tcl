@@ -11,6 +11,7 @@ set partition_files rtl/tile/dmma_tile.v
 
 # hardened tile
 set partition_lef build/dmma_tile/views/dmma_tile.lef
+set partition_gds build/dmma_tile/6_final.gds
 set partition_liberty {
   SS build/dmma_tile/views/dmma_tile_SS.lib
   TT build/dmma_tile/views/dmma_tile_TT.lib

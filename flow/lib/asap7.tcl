@@ -40,3 +40,14 @@ proc liberty_files {corner vts} {
   }
   return $files
 }
+
+# fill, decaps first, in every flavor the block uses
+proc fill_masters {vts} {
+  set masters {}
+  foreach vt $vts {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${name}_ASAP7_75t_[vt_tag $vt]
+    }
+  }
+  return $masters
+}

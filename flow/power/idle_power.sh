@@ -1,5 +1,6 @@
 #!/bin/bash
 set -euo pipefail
+export POWER_STAGE=${POWER_STAGE:-6_final}
 out=build/power
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 openroad="openroad -no_init -no_splash -exit -threads 1"
@@ -21,10 +22,10 @@ idle_start=$(figure idle_start_ns)
 idle_end=$(figure idle_end_ns)
 grep "^FIGURE" $out/workload.log
 
-# trial tree netlist; the kit has simulation models of the RVT cells only, and the other
+# netlist of the stage; the kit has simulation models of the RVT cells only, and the other
 # threshold voltages share their function
 $openroad -log $out/netlist.log flow/power/netlist.tcl > /dev/null
-sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $out/dmma_tile_4_cts.v > $out/dmma_tile_replay.v
+sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $out/dmma_tile_replay_cells.v > $out/dmma_tile_replay.v
 echo "+timescale+1ns/1ps" > $out/replay.cmd
 iverilog -c $out/replay.cmd -g2012 -s dmma_tile_replay -o $out/replay.vvp \
   flow/power/dmma_tile_replay.sv $out/dmma_tile_replay.v flow/power/models/SDFHx1_ASAP7_75t_R.v \

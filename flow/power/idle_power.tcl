@@ -7,15 +7,20 @@ set power_dir build/power
 foreach file [liberty_files TT $vt_list] {
   read_liberty $file
 }
-read_db $build/4_cts.odb
+set stage $::env(POWER_STAGE)
+read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 
-# placed parasitics with the tree on M5, as the trial tree was built
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# extracted parasitics of the final layout, else placed ones with the tree on M5 as it was built
+if {[file exists $build/$stage.spef]} {
+  read_spef $build/$stage.spef
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 read_vcd -scope dmma_tile_replay/dut $power_dir/$window.vcd
 report_activity_annotation > $power_dir/$window.annotation.rpt

@@ -25,3 +25,7 @@ print(f"{'part':<16}{'full load mW':>14}{'idle mW':>10}")
 for name in load:
     print(f"{name:<16}{load[name] * 1e3:>14.3f}{idle[name] * 1e3:>10.3f}")
 print(f"idle share {100 * share:.1f}%")
+
+limit = float(sys.argv[3]) if len(sys.argv) > 3 else 15.0
+if 100 * share > limit:
+    sys.exit(f"idle share {100 * share:.1f}% is over {limit:.0f}%")

@@ -1,2 +1,2 @@
-read_db build/dmma_tile/4_cts.odb
-write_verilog build/power/dmma_tile_4_cts.v
+read_db build/dmma_tile/$::env(POWER_STAGE).odb
+write_verilog build/power/dmma_tile_replay_cells.v

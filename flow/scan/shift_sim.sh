@@ -1,7 +1,8 @@
 #!/bin/bash
 set -euo pipefail
 block=${BLOCK:-dmma_tile}
-database=${SCAN_DB:-build/$block/3_place.odb}
+stage=${SCAN_STAGE:-6_final}
+database=build/$block/$stage.odb
 out=${SCAN_OUT:-build/$block/scan}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 openroad="openroad -no_init -no_splash -exit -threads 1"
@@ -21,7 +22,7 @@ models=()
 defines=(-DDESIGN=$block -DSCAN_WIDTH=4)
 if [ "$block" = dmma_core ]; then
   mkdir -p $out/tile
-  BLOCK=dmma_tile SCAN_DB=build/dmma_tile/3_place.odb SCAN_OUT=$out/tile $openroad -log $out/tile_netlist.log \
+  BLOCK=dmma_tile SCAN_DB=build/dmma_tile/$stage.odb SCAN_OUT=$out/tile $openroad -log $out/tile_netlist.log \
     flow/scan/netlist.tcl > /dev/null
   awk '/^module /, /;$/ {print; next} /^ *(input|output) / {print} /^ *wire / {exit}' $out/tile/dmma_tile.v > $out/dmma_tile_stub.v
   echo "  assign scan_out = scan_in;" >> $out/dmma_tile_stub.v

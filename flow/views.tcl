@@ -9,6 +9,14 @@ if {$view ne "lef"} {
   foreach file [liberty_files $view $vt_list] {
     read_liberty $file
   }
+  if {[info exists macros]} {
+    foreach macro $macros {
+      read_liberty $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+  if {[info exists partition_liberty]} {
+    read_liberty [dict get $partition_liberty $view]
+  }
 }
 read_db $build/$stage.odb
 
@@ -41,6 +49,7 @@ if {$view eq "lef"} {
 
 # a view counts the port driver into every arc, so the constraints are read without it
 set ::port_driver none
+set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_constraints $sdc_func
 set_layers
 
@@ -53,6 +62,9 @@ if {$placed} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# the top derates the view's arcs as cell delays, so the view is written without derates
+unset_timing_derate
 write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib
 
 # Without a tree the model's internal clock latency is the delay of unbuffered clock nets, which the
