@@ -156,3 +156,7 @@ idle_power:
 .PHONY: signoff
 signoff:
 	bash flow/signoff.sh
+
+# feed points for the core's static IR analysis, from its power grid
+signoff/dmma_core.ir_sources.toml: build/dmma_core/2_floorplan.odb flow/power/ir_sources.tcl
+	DB=$< openroad -no_init -no_splash -exit -log build/dmma_core/logs/ir_sources.log flow/power/ir_sources.tcl > /dev/null

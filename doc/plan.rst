@@ -473,6 +473,18 @@ grid, and not along the whole straps.
 Implementation status
 ---------------------
 
-RTL freeze has not been declared. Cell counts, the tile outline and every
-budget above are planned figures until the runs recorded in runs/ measure
-them.
+RTL freeze is declared from commit e3c6770, the last commit that changed the
+RTL before both levels were routed. From then on a change of the RTL needs a
+reason from a report, a review finding or a failing test, and its commit
+message names it. Cell counts, outlines and budgets measured on the routed
+levels are recorded in runs/ and in the README's table of targets.
+
+The core's clock tree is not yet the trunk described above. As built, the
+tiles' clock pins are fed from ``clk`` by a binary tree of BUFx12 buffers in
+the band, each at the middle of the pins it drives, so the wire is equal at
+every level. Delay buffers ahead of that branch bring the mean of the tile
+registers (clock pin plus the internal latency of the SS view) to the mean
+of the core's registers. The core's registers and clock gates take the tree
+builder's tree, with every clock gate of more than 64 registers split into
+copies that each drive a local group, and the SRAM clock pins hang on the
+nearest register leaf.

@@ -1,4 +1,4 @@
-include = "signoff/dmma_core.limits.toml"
+include = ["signoff/dmma_core.limits.toml", "signoff/dmma_core.ir_sources.toml"]
 design = "design.json"
 
 [files]

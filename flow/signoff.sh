@@ -1,0 +1,76 @@
+#!/bin/bash
+# both levels to GDS and views, the sign-off command on each, then the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/own_checks
+rm -rf "$out"
+mkdir -p "$out"
+openroad="openroad -no_init -no_splash -exit -threads 2"
+
+make BLOCK=dmma_tile final || exit 1
+make BLOCK=dmma_core final || exit 1
+
+names=()
+pids=()
+start() {
+  local name=$1
+  shift
+  ( "$@" ) > "$out/$name.log" 2>&1 &
+  names+=("$name")
+  pids+=($!)
+}
+
+# signoff gives PASS with exit 0; OPEN and PARTIAL are not signed off
+verdict() {
+  local name=$1
+  signoff run signoff/$name.toml --record -j 6 --out build/signoff/$name
+  grep -q "^SIGNOFF PASS" "$out/signoff_$name.log"
+}
+
+start signoff_dmma_tile verdict dmma_tile
+start clock_tree_dmma_tile env BLOCK=dmma_tile THREADS=2 DB=build/dmma_tile/6_final.odb SPEF=build/dmma_tile/6_final.spef \
+  REPORT=$out/clock_tree_dmma_tile.rpt $openroad flow/checks/clock_tree.tcl
+start clock_tree_dmma_core env BLOCK=dmma_core THREADS=2 DB=build/dmma_core/6_final.odb SPEF=build/dmma_core/6_final.spef \
+  REPORT=$out/clock_tree_dmma_core.rpt $openroad flow/checks/clock_tree.tcl
+for block in dmma_tile dmma_core; do
+  start vt_share_$block env BLOCK=$block THREADS=1 DB=build/$block/6_final.odb REPORT=$out/vt_share_$block.rpt \
+    $openroad flow/checks/vt_share.tcl
+done
+start utilization_placed_dmma_tile env BLOCK=dmma_tile THREADS=1 DB=build/dmma_tile/3_place.odb UTIL_LIMIT=59 \
+  REPORT=$out/utilization_placed_dmma_tile.rpt $openroad flow/checks/utilization.tcl
+start utilization_dmma_tile env BLOCK=dmma_tile THREADS=1 DB=build/dmma_tile/6_final.odb REPORT=$out/utilization_dmma_tile.rpt \
+  $openroad flow/checks/utilization.tcl
+start channels_dmma_core env BLOCK=dmma_core THREADS=1 DB=build/dmma_core/6_final.odb REPORT=$out/channels_dmma_core.rpt \
+  $openroad flow/checks/channels.tcl
+start pin_pairing_dmma_tile env BLOCK=dmma_tile THREADS=1 LEF=build/dmma_tile/views/dmma_tile.lef \
+  REPORT=$out/pin_pairing_dmma_tile.rpt $openroad flow/checks/pin_pairing.tcl
+start scan_sim_dmma_tile env BLOCK=dmma_tile SCAN_OUT=$out/scan_dmma_tile bash flow/scan/shift_sim.sh
+start scan_sim_dmma_core env BLOCK=dmma_core SCAN_OUT=$out/scan_dmma_core bash flow/scan/shift_sim.sh
+start xcheck env BUILD=$out/xcheck bash tests/xcheck/run.sh
+start idle_power bash flow/power/idle_power.sh
+
+# the top's run needs the tile's own run to have passed first
+wait "${pids[0]}"
+tile_status=$?
+start signoff_dmma_core verdict dmma_core
+
+passed=0
+failed=0
+for index in "${!pids[@]}"; do
+  if [ "$index" -eq 0 ]; then
+    status=$tile_status
+  else
+    wait "${pids[$index]}"
+    status=$?
+  fi
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  ${names[$index]}"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  ${names[$index]} (log: $out/${names[$index]}.log)"
+    tail -15 "$out/${names[$index]}.log"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
