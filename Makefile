@@ -83,9 +83,10 @@ $(build)/6_final.odb: $(build)/final.hash
 	$(openroad) -log $(build)/logs/6_final.log flow/$(BLOCK)/final.tcl > /dev/null
 	head -16 $(build)/reports/6_final.rpt
 
-# Stream out by KLayout with the platform's layer map; the technology file finds the LEFs from the
-# folder of the DEF. Wires are read as joined paths, since a route whose end segment is shorter than
-# half its width is otherwise split wrongly, and such end stubs are dropped first (see the script).
+# Stream out by KLayout with the platform's layer map. The reader takes the macros' LEFs from the
+# folder of the DEF, where they are copied, and the technology file finds the others from there.
+# Wires are read as joined paths, since a route whose end segment is shorter than half its width is
+# otherwise split wrongly, and such end stubs are dropped first (see the script).
 platform := $(FLOW_HOME)/platforms/asap7
 cell_gds := $(foreach vt,L R SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 partition_gds := $(shell printf 'source %s\nputs [expr {[info exists partition_gds] ? $$partition_gds : ""}]\n' $(setup) | tclsh)
@@ -93,8 +94,8 @@ partition_lef_file := $(shell printf 'source %s\nputs [expr {[info exists partit
 $(build)/6_final.gds: $(build)/6_final.odb $(partition_gds) flow/gds/trim_short_ends.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform)/KLayout/asap7.lyt \
 	  --output $(build)/klayout.lyt --reference-dir $(build) \
-	  --lef-files $(platform)/lef/asap7_tech_1x_201209.lef $(wildcard $(platform)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	    $(platform)/lef/fakeram_256x64.lef $(partition_lef_file)
+	  --lef-files $(platform)/lef/asap7_tech_1x_201209.lef $(wildcard $(platform)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+	cp $(platform)/lef/fakeram_256x64.lef $(partition_lef_file) $(build)
 	sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $(build)/klayout.lyt
 	$(PYTHON_EXE) flow/gds/trim_short_ends.py $(build)/6_final.def $(platform)/lef/asap7_tech_1x_201209.lef \
 	  $(build)/6_final_stream.def
