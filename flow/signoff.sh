@@ -44,6 +44,19 @@ start channels_dmma_core env BLOCK=dmma_core THREADS=1 DB=build/dmma_core/6_fina
   $openroad flow/checks/channels.tcl
 start pin_pairing_dmma_tile env BLOCK=dmma_tile THREADS=1 LEF=build/dmma_tile/views/dmma_tile.lef \
   REPORT=$out/pin_pairing_dmma_tile.rpt $openroad flow/checks/pin_pairing.tcl
+# flat timing across both levels fails on negative slack; its script fails only when it can't time
+flat() {
+  local mode=$1 corner=$2 report=$out/flat_$1_$2.rpt
+  MODE=$mode CORNER=$corner REPORT=$report sta -no_init -no_splash -exit -threads 2 flow/sta/flat.tcl || return 1
+  awk '/^flat / {found = 1; if ($5 < 0 || $7 < 0) bad = 1} END {exit !(found && !bad)}' $report
+}
+start flat_func_SS flat func SS
+flat_rest() {
+  flat func FF && flat shift SS && flat shift FF
+}
+start flat_rest flat_rest
+start views_vs_flat env OUT=$out/views_vs_flat THREADS=2 bash flow/sta/views_vs_flat.sh
+
 start scan_sim_dmma_tile env BLOCK=dmma_tile SCAN_OUT=$out/scan_dmma_tile bash flow/scan/shift_sim.sh
 start scan_sim_dmma_core env BLOCK=dmma_core SCAN_OUT=$out/scan_dmma_core bash flow/scan/shift_sim.sh
 start xcheck env BUILD=$out/xcheck bash tests/xcheck/run.sh
