@@ -90,7 +90,23 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231). That
+# net's wires are removed too and the route is run again.
+for {set attempt 0} {[catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {incr attempt} {
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL" || [[$inst findITerm [file tail $pin]] getNet] eq "NULL"} {
+    error $message
+  }
+  set iterm [$inst findITerm [file tail $pin]]
+  set net [$iterm getNet]
+  utl::info FLW 973 "[$net getName] routed again for $pin"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 if {![design_is_routed]} {
   utl::error FLW 972 "unrouted nets remain"
 }
