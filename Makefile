@@ -77,16 +77,7 @@ $(build)/5_route.odb: $(build)/route.hash
 	  flow/$(BLOCK)/route.tcl > /dev/null
 	head -12 $(build)/reports/5_1_global_route.rpt
 
-# an ECO on the routed database, for a block that has one
-eco := $(wildcard flow/$(BLOCK)/eco.tcl)
-$(build)/eco.hash: $(build)/5_route.odb $(partition_views) $(eco) flow/extract.tcl $(setup) $(library) $(constraints) FORCE
-	$(call hash,$(openroad_version) $(ROUTE_THREADS))
-$(build)/5_eco.odb: $(build)/eco.hash
-	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(build)/logs/5_eco.log \
-	  $(eco) > /dev/null
-	head -12 $(build)/reports/5_eco_before.rpt
-
-$(build)/final.hash: $(if $(eco),$(build)/5_eco.odb,$(build)/5_route.odb) $(partition_views) flow/$(BLOCK)/final.tcl $(setup) $(library) $(constraints) FORCE
+$(build)/final.hash: $(build)/5_route.odb $(partition_views) flow/$(BLOCK)/final.tcl $(setup) $(library) $(constraints) FORCE
 	$(call hash,$(openroad_version))
 $(build)/6_final.odb: $(build)/final.hash
 	$(openroad) -log $(build)/logs/6_final.log flow/$(BLOCK)/final.tcl > /dev/null

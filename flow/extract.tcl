@@ -1,7 +1,0 @@
-source flow/lib/asap7.tcl
-
-# extraction in a session of its own, since it drops the router's patches from the database
-read_db $::env(DB)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(SPEF)
