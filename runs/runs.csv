@@ -14,3 +14,7 @@ tile-08,dmma_tile,place,121.3,0.0,2.6,0,not routed,4381.0,"clean checkout of 4e0
 core-05,dmma_core,place,272.2,0.0,-17.1,0,not routed,73546.6,"clean checkout of 4e07005: 11,539 synthesized core cells, die 530.928 x 211.410 um, channels 8.208 um, SLVT 0.4%; hold misses are SRAM inputs before hold repair; ideal clocks; area counts the tiles and SRAMs"
 tile-09,dmma_tile,place,73.4,0.0,-7.8,0,not routed,,"clean checkout of 1361688: scan chains stitched by placement, 4 chains of 667; hold misses on scan_in ports to the first SI before hold repair; ideal clocks; scan_sim 4 passed"
 core-06,dmma_core,place,249.3,0.0,-13.5,0,not routed,,"clean checkout of 1361688: chains 32-38 of 608 and 609 on clk, chain 39 of 113 on hclk; one slew miss (343 ps against 320 on a repair buffer); ideal clocks; scan_sim 40 passed"
+tile-10,dmma_tile,final,56.0,0.0,7.3,0,0,4621.5,"8cccfd4: clock tree 257.0-302.9 ps at SS, skew 45.9 ps; 3,767 hold buffers; detailed route 33 min at 8 threads; SIGNOFF PASS, 26 checks"
+core-07,dmma_core,cts,24.8,0.0,9.6,,not routed,74390.3,"three trees: builder with tiles 951 ps / 377 ps skew, no insertion delay 630 / 302, tile branch of its own 728 / 237 with tile pins within 2.4 ps; 8,783 hold buffers"
+core-08,dmma_core,final,38.1,0.0,-12.3,0,0,3360.3,"ea5ee39: first full sign-off FAIL, 22 passed (structure, crossings, electrical, slack, clocks, ir, gatesim); ECO stopped twice with DRT-1231 and was taken out"
+core-09,dmma_core,final,74.9,0.0,-35.1,0,0,3360.3,"18530d9: sign-off FAIL, 24 passed (electrical, slack, clocks, ir, gatesim open); flat func SS +19.6 / -6.4 ps, func FF hold -23.5 ps; clock skew 268.6 ps at SS"

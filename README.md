@@ -8,38 +8,53 @@ copies of the hardened partition `dmma_tile` in one row (tile j computes
 column j), ten `fakeram_256x64` SRAMs, the sequencer, feeders, load path,
 gather and an AHB-Lite slave. A step takes 256 cycles, back to back.
 
-<img src="runs/dmma_tile_place.png" alt="dmma_tile after placement" width="120">
+<img src="runs/dmma_tile_final.png" alt="dmma_tile, routed and filled" width="120">
 
-`dmma_tile` after placement (run tile-09), 51.4 x 155.3 um, with its A and
-drain pins on the west and east edges and its feeder pins on the south edge.
+`dmma_tile` routed and filled (run tile-10), 51.4 x 155.3 um, with its A and
+drain pins on the west and east edges and its feeder, clock, reset and scan
+pins on the south edge.
 
 ## Status
 
-The design is not signed off. The RTL, its testbench and both levels up to
-placement at 1.25 ns with stitched scan chains are done. Clock trees, hold
-repair, routing, GDS, the hand-off views and the full sign-off run are still
-to come, and RTL freeze is not declared.
+The design is not signed off. Both levels are routed to GDS.
+`signoff run signoff/dmma_tile.toml` gives SIGNOFF PASS (tile-10).
+`signoff run signoff/dmma_core.toml` gives SIGNOFF FAIL with 24 checks passed
+(core-09). Hold, five slews and four port buffers, the core's clock tree
+(port skew and clock slew), IR drop at the A banks and the gate-level runs,
+where the tile's RTL assertions fire from a random start, are open and
+listed in signoff/pending with their figures.
+RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
+Implementation status): an RTL change from then on names its reason, a
+report, a review finding or a failing test, in its commit message.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 256 cycles a step at most | 256 (`FIGURE step_cycles`) | bench `test=workload` | 4e07005 |
-| results against the model | bit-exact | 11 of 11 bench runs pass on both levels, 5,496 tile unit checks, 91 model tests | `make ci` | 4e07005 |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | core 29 / 18, tile 30 / 17 | `make ci` | 4e07005 |
-| tile size | 26,000 cells planned | 34,688 synthesized (30,362 without buffers and ties) at `BQ_DEPTH` 4 | tile-05, tile-08 | 4e07005 |
-| core size | 14,000 cells planned | 11,539 synthesized (10,920 without buffers and ties) | core-05 | 4e07005 |
-| placed setup WNS at SS, tile | -62 ps or better at placement | +73.4 ps with scan chains, ideal clocks | tile-09 | 1361688 |
-| placed setup WNS at SS, core | -62 ps or better at placement | +249.3 ps with scan chains, ideal clocks | core-06 | 1361688 |
-| tile utilization and aspect | 58%, 3:1 | 58.03%, 51.408 x 155.250 um | tile-09 | 1361688 |
-| west and east tile pins paired | same offset and layer | all 139 pairs, and 973 pins facing across the core's channels | rebuild-01 | 4e07005 |
-| SLVT share | 35% per block at most | tile 2.8%, core 0.4% after placement | tile-09, core-06 | 1361688 |
-| idle standard-cell power | 15% of full load at most (10% decides the per-tile gate) | 2.2% of one tile on a trial tree (estimate), so no per-tile gate | tile-07 | 4e07005 |
-| insertion delay, skew | 350 / 595 ps, 80 / 100 ps | not built (trial tree 142 to 335 ps, 193 ps skew, unrepaired) | tile-07 | |
-| scan chains | balanced, stitched by placement | tile 4 x 667, core 7 x 608 or 609 on clk and 1 x 113 on hclk, every chain shifts (`make scan_sim`) | scan-01 | 1361688 |
-| hold at FF | met after repair | not repaired yet: tile -7.8 ps, core -13.5 ps at placement | tile-09, core-06 | 1361688 |
-| routing, DRC, LVS, IR drop, Liberty against flat timing | as in the specification | not run | | |
+| throughput | 256 cycles a step at most | 256 (`FIGURE step_cycles`, sign-off goal) | core-09 | 18530d9 |
+| results against the model | bit-exact | every bench run passes on both levels (bench, 14 and 15 items), 5,496 tile unit checks, 91 model tests | tile-10, core-09 | 18530d9 |
+| gate-level runs | pass on the synthesized and final netlists | tile passes (22 of 22); core fails on the tile's RTL assertions at the first edges | tile-10, core-09 | 18530d9 |
+| coverage, all runs | 90% of lines and branches | tile 100% / 95.3%, core 100% / 98.5% | tile-10, core-09 | 18530d9 |
+| mutants, all modules / control | 85% / 70% | tile 30 of 30 / 17 of 20, core 29 of 30 / 18 of 20 | tile-10, core-09 | 18530d9 |
+| tile size | 26,000 cells planned | 34,688 synthesized, 36,617 final without fill | tile-10 | 8cccfd4 |
+| core size | 14,000 cells planned | 11,539 synthesized, 25,969 placed with the tree and hold buffers | core-09 | 18530d9 |
+| setup slack at SS | not negative | tile +56.0 ps; core +74.9 ps with the tile views, +19.6 ps flat | tile-10, core-09 | 18530d9 |
+| hold slack | not negative | tile +7.3 ps; core -35.1 ps at SS on a scan input and -21.2 ps at FF; flat -23.5 ps at FF | tile-10, core-09 | 18530d9 |
+| tile insertion and skew | 350 ps (plan 300), 80 ps (plan 60) at SS | 302.9 ps, 45.9 ps | tile-10 | 8cccfd4 |
+| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 654.7 ps, 268.6 ps at SS; tile pins within 14.5 ps | core-09 | 18530d9 |
+| clock slew | 60 ps at TT (sign-off) | tile passes; core 92.4 ps | tile-10, core-09 | 18530d9 |
+| tile utilization and aspect | 58%, 3:1 | 58.6% at floorplan, 61.9% final, 51.408 x 155.250 um | tile-10 | 8cccfd4 |
+| channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | core-09 | 18530d9 |
+| west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF | core-09 | 18530d9 |
+| SLVT share | 35% per block at most | tile 2.7%, core 1.0% | core-09 | 18530d9 |
+| idle standard-cell power | 15% of full load at most | tile 2.0% on the final netlist; the core's is not measured | core-09 | 18530d9 |
+| static IR drop | tile 1%, core 2% | tile 0.18%; core 3.79% at u_bank_a0 | tile-10, core-09 | 18530d9 |
+| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-10, core-09 | 18530d9 |
+| power on the workload | reported | tile 8.674 mW, core 157.4 mW at TT | tile-10, core-09 | 18530d9 |
+| Liberty views against flat timing | within 10 ps | tile up to 32.7 ps at SS, core up to 401.0 ps (rst_n) | core-09 | 18530d9 |
+| scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 608 or 609 and 1 x 113; 4 and 40 chains pass on the final netlists | core-09 | 18530d9 |
+| four-state reset | no X after reset | passes | core-09 | 18530d9 |
 
 Figures come from the runs named; their records are in runs/, with the table
-of all runs in runs/runs.csv.
+of all runs in runs/runs.csv and the sign-off figures in runs/signoff.csv.
 
 ## Layout of the repository
 
@@ -58,10 +73,13 @@ of all runs in runs/runs.csv.
 ## Tools
 
 The sign-off is the installed `signoff` command (version 1.6d); only SIGNOFF
-PASS is signed off. The project also needs Yosys, OpenROAD,
-OpenSTA, Verilator 5, Icarus Verilog, Python 3 with pytest, and KLayout's
-Python module for the layout pictures, with the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+PASS is signed off. The project's own checks in flow/checks, flow/sta,
+flow/scan and flow/power measure only what the command does not. The project also needs Yosys, OpenROAD, OpenSTA,
+Verilator 5, Icarus Verilog, KLayout with its Python module (GDS and the
+layout pictures), Python 3 with pytest, and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, whose KLayout
+technology generator and DEF-to-GDS script the stream-out runs where they
+lie.
 
 ## Use
 
@@ -70,28 +88,66 @@ The test command, which CI runs through .ci/run:
     make ci
 
 It runs the model tests, the tile unit test, the four-state reset check,
-`signoff run --only lock,design,bench,mutants` on both levels, the tile
-flow through global placement with its constraint, supply and macro checks
-and the floorplan check, and `signoff run --early` on both levels.
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+tile flow through global placement with its constraint, supply and macro
+checks and the floorplan check, and `signoff run --early` on both levels.
 
-The flow runs by stage, each stage saving a database under build/BLOCK:
+The flow runs by stage, each saving a database under build/BLOCK and
+rerunning only when the content of its inputs changes:
 
-    make place BLOCK=dmma_tile THREADS=4
-    make views BLOCK=dmma_tile
-    make place BLOCK=dmma_core THREADS=4
-    make check_floorplan BLOCK=dmma_core
-    make scan_sim BLOCK=dmma_tile
-    make idle_power
+| stage | target | database |
+|---|---|---|
+| synthesis | `make synth BLOCK=...` | 1_synth.v |
+| floorplan, global placement, placement | `floorplan`, `global_place`, `place` | 2_floorplan.odb, 3_1_global_place.odb, 3_place.odb |
+| clock tree with setup and hold repair | `cts` | 4_cts.odb |
+| global and detailed routing | `route` (8 threads, pinned) | 5_route.odb |
+| ECO on the routed core | part of `final` | 5_eco.odb |
+| fill, extraction, GDS, views | `final` | 6_final.odb, .def, .v, .spef, .gds, views/ |
+
+`make final BLOCK=dmma_core` builds the tile first where its GDS or views
+are missing. The hand-off views of each level are 6_final.gds, views/BLOCK.lef,
+views/BLOCK_{SS,TT,FF}.lib (each written in a session of its own from the
+SDC without a driving cell), 6_final.v, 6_final.spef and the SDC files in
+constraints/.
+
+    make signoff
+
+rebuilds both levels to GDS and views, runs `signoff run --record` on the
+tile and then on the core, and runs the project's own checks on the final
+layouts: clock insertion, skew and clock slew at SS, TT and FF in both modes
+(flow/checks/clock_tree.tcl), SLVT share, tile utilization before the tree
+and at the end, channel widths, west and east pin pairing, flat timing of
+both levels with each tile copy's SPEF in `func` and `shift` at SS and FF
+(flow/sta/flat.tcl), the Liberty views against flat timing at every port
+within 10 ps (flow/sta/views_vs_flat.sh), the scan shift simulation, the
+four-state reset simulation and the idle power share. It exits with an
+error while any of them fails; signoff/pending lists what is open.
 
 ## Known weaknesses
 
+- The core's register tree comes from the tree builder and spreads over
+  268.6 ps at SS. Hold repair took 8,783 buffers for it, and insertion,
+  skew, port skew and clock slew are over their limits. The trunk of the
+  plan is the fix.
+- An ECO on the routed core stopped twice with DRT-1231 on an untouched pin
+  and was taken out of the flow, so the core's last hold, slew and port
+  buffer misses stay open.
+- The SRAMs' macro grid has no M6 to M7 connection to the core grid, which
+  gives 3.79% of static drop at the A banks.
+- The tile's RTL assertions fire from a random power-up state before the
+  first reset reaches the tiles, which fails the core's gate-level runs.
+  Mending it changes the tile's synthesized netlist.
+- The Liberty views leave OCV out of their setup and hold arcs and keep the
+  late clock to output only, so they are up to 32.7 ps more optimistic than
+  flat timing at the tile's ports.
 - Mutants that no test catches: the core's compute queue counter bit 2
   (the count never passes 3), the drain's group start, which only delays
   result beats, the early C read's condition, and in the tile a B queue
   entry written without a push and two C register writes that rewrite the
-  value already held.
-- From a random power-up state the tile assertions can fire before the
-  first reset has been registered.
+  value already held. Two branches of the L4 exponent select (carry with a
+  high or exact sum) are not reached.
 - The tile is about a third over its planned cell count, most of it in the
-  delay-mapped multiplier.
-- The core's views of the tile come from the placed, not the routed, tile.
+  delay-mapped multiplier, and 3,767 hold buffers, most on scan paths, took
+  its utilization from 56.6% to 61.9%.
+- The tile's detailed route takes 33 minutes at 8 threads with M2 and M3
+  carrying three quarters of the wire and M6 unused.
