@@ -28,7 +28,7 @@ define hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final views check_floorplan ci-tile clean FORCE
+.PHONY: synth floorplan global_place place cts route eco final views check_floorplan ci-tile clean FORCE
 
 synth: $(build)/1_synth.v
 floorplan: $(build)/2_floorplan.odb
@@ -36,6 +36,7 @@ global_place: $(build)/3_1_global_place.odb
 place: $(build)/3_place.odb
 cts: $(build)/4_cts.odb
 route: $(build)/5_route.odb
+eco: $(build)/5_eco.odb
 final: $(build)/6_final.gds $(build)/views/$(BLOCK).lef
 views: $(build)/views/$(BLOCK).lef
 
@@ -77,7 +78,17 @@ $(build)/5_route.odb: $(build)/route.hash
 	  flow/$(BLOCK)/route.tcl > /dev/null
 	head -12 $(build)/reports/5_1_global_route.rpt
 
-$(build)/final.hash: $(build)/5_route.odb $(partition_views) flow/$(BLOCK)/final.tcl $(setup) $(library) $(constraints) FORCE
+# a block with an ECO script takes it on the routed database before the final stage
+routed := $(if $(wildcard flow/$(BLOCK)/eco.tcl),5_eco,5_route)
+
+$(build)/eco.hash: $(build)/5_route.odb $(partition_views) flow/$(BLOCK)/eco.tcl $(wildcard flow/$(BLOCK)/extract.tcl) $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version) $(ROUTE_THREADS))
+$(build)/5_eco.odb: $(build)/eco.hash
+	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(build)/logs/5_eco.log \
+	  flow/$(BLOCK)/eco.tcl > /dev/null
+	head -12 $(build)/reports/5_eco_before.rpt
+
+$(build)/final.hash: $(build)/$(routed).odb $(partition_views) flow/$(BLOCK)/final.tcl $(setup) $(library) $(constraints) FORCE
 	$(call hash,$(openroad_version))
 $(build)/6_final.odb: $(build)/final.hash
 	$(openroad) -log $(build)/logs/6_final.log flow/$(BLOCK)/final.tcl > /dev/null

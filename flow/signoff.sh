@@ -50,11 +50,12 @@ flat() {
   MODE=$mode CORNER=$corner REPORT=$report sta -no_init -no_splash -exit -threads 2 flow/sta/flat.tcl || return 1
   awk '/^flat / {found = 1; if ($5 < 0 || $7 < 0) bad = 1} END {exit !(found && !bad)}' $report
 }
-start flat_func_SS flat func SS
-flat_rest() {
-  flat func FF && flat shift SS && flat shift FF
-}
-start flat_rest flat_rest
+# each corner and mode on its own, so that a miss in one does not hide the others
+for mode in func shift; do
+  for corner in SS FF; do
+    start flat_${mode}_$corner flat $mode $corner
+  done
+done
 start views_vs_flat env OUT=$out/views_vs_flat THREADS=2 bash flow/sta/views_vs_flat.sh
 
 start scan_sim_dmma_tile env BLOCK=dmma_tile SCAN_OUT=$out/scan_dmma_tile bash flow/scan/shift_sim.sh

@@ -350,6 +350,8 @@ detailed_placement
 # placement parasitics; 4_cts_groups.txt lists the groups before.
 set ::clock_tree_built 1
 read_constraints $sdc_func
+# the tile views' input hold constraints are taken 12% larger in hold repair, as in route.tcl
+set_timing_derate -cell_check -early 1.12 [get_lib_cells */dmma_tile]
 estimate_parasitics -placement
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$clock_vt]
 
@@ -564,13 +566,17 @@ foreach pin [all_registers -clock clk -clock_pins] {
     lappend register_pins $pin
   }
 }
+# On the routed core-12 the tile registers' middle came 24 ps later against the core registers'
+# middle than this estimate had put it, since the core's long repeated branches routed faster than
+# estimated (runs/core-13.rst): the tiles are aimed that much earlier.
+set routed_tile_shift 24.0
 set tile_pins [lmap tile $tiles {get_pins [[[lindex $tile 2] getInst] getName]/clk}]
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
 lassign [$tile_root getLocation] root_x root_y
 for {set stage 0} {$stage < 40} {incr stage} {
   set registers [middle_arrival $register_pins]
   set tile_registers [expr {[mean_arrival $tile_pins] + $internal}]
-  if {$registers - $tile_registers < 12.0} {
+  if {$registers - $tile_registers < 12.0 + $routed_tile_shift} {
     break
   }
   set input [[$tile_root findITerm A] getNet]

@@ -1,7 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/checks.tcl
 
-load_design 5_route
+load_design 5_eco
 set ::clock_tree_built 1
 read_constraints $sdc_func
 
