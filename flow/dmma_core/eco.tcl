@@ -56,9 +56,13 @@ set tile_stage [expr {$tile_stage * $late_derate}]
 set tile_internal [expr {$tile_internal * $late_derate}]
 set tile_internal_min [expr {$tile_internal_min * $late_derate}]
 
-# The tiles' earliest registers are the design's earliest after the tile branch loses a stage, so
-# the branch keeps them within 5 ps of the earliest core register, which no removal moves.
-set core_earliest 1e9
+# The tiles' earliest registers become the design's earliest once the tile branch loses a stage, so
+# the branch loses no more than keeps them within 90 ps (the plan's skew) of the latest core
+# register that the group removals leave, which is at most the goal. On core-13 a floor at the
+# earliest core register kept every stage, and the tiles' latest register missed the limit by
+# 2.8 ps (runs/core-13.rst).
+set skew_goal [expr {90.0 * $late_derate}]
+set core_latest -1e9
 set tile_pin_earliest 1e9
 foreach pin [all_registers -clock clk -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -68,10 +72,10 @@ foreach pin [all_registers -clock clk -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "dmma_tile"} {
     set tile_pin_earliest [expr {min($tile_pin_earliest, $arrival)}]
   } else {
-    set core_earliest [expr {min($core_earliest, $arrival)}]
+    set core_latest [expr {max($core_latest, $arrival)}]
   }
 }
-set tile_floor [expr {$core_earliest - 5.0 * $late_derate}]
+set tile_floor [expr {min($core_latest, $clock_goal) - $skew_goal}]
 
 proc latest_sink {net} {
   global tile_internal
