@@ -480,7 +480,7 @@ message names it. Cell counts, outlines and budgets measured on the routed
 levels are recorded in runs/ and in the README's table of targets.
 
 The core's clock trees are built by bisection rather than as the trunk
-described above (runs/core-10.rst, runs/core-12.rst). The registers and SRAM
+described above (runs/core-10.rst, runs/core-12.rst, runs/core-13.rst). The registers and SRAM
 clock pins of each clock net are split in halves across their longer side
 until a leaf has at most 16 pins within 40 um, and each SRAM clock pin gets
 a leaf of its own. A clock gate of more than 64 registers is first split
@@ -492,5 +492,10 @@ BUFx12 repeaters on wires over 50 um. Every gate and leaf group is then
 padded with BUFx2 stages to the latest group's mean arrival at SS. The
 tiles' clock pins are fed from the port by a binary tree of their own,
 whose delay buffers bring the middle of the tile registers' latency (clock
-pin plus the internal latency of the SS view) to the middle of the core
-registers' range.
+pin plus the internal latency of the SS view) to 24 ps before the middle of
+the core registers' range, the offset that routing added on core-12. After
+routing, an ECO stage reads the extracted wires and takes whole BUFx2
+stages out of every padded group whose latest register comes after 585 ps
+at SS, and delay stages out of the tile branch while the tiles' earliest
+register stays within 90 ps of the core's latest; it then repairs hold and
+routes the changed nets again (runs/core-13.rst).

@@ -16,15 +16,14 @@ pins on the south edge.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS.
-`signoff run signoff/dmma_tile.toml` gives SIGNOFF PASS (tile-10, again in
-core-12). `signoff run signoff/dmma_core.toml` passes 25 checks (core-12);
-everything else it finds is listed in signoff/pending, so it reads SIGNOFF
-OPEN: two hold misses of up to 6.3 ps at FF on a load input path. The
-project's own checks miss on the core's insertion delay (624.2 ps against
-595), flat hold (-7.0 ps at FF into the tiles), the views against flat
-timing and the core's idle power share (38.6% against 15%), also listed in
-signoff/pending.
+Both levels are routed to GDS and both are SIGNOFF PASS:
+`signoff run signoff/dmma_tile.toml` (tile-10, again in core-13b) with 26
+checks and `signoff run signoff/dmma_core.toml` (core-13b) with 29. The
+project's own checks still miss on two targets, listed in signoff/pending:
+the Liberty views against flat timing (up to 32.7 ps at the tile's ports,
+518.8 ps on the core's rst_n) and the core's idle power share (38.3%
+against 15%). The design as a whole is therefore not yet signed off
+against every target of the specification.
 RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
 Implementation status): an RTL change from then on names its reason, a
 report, a review finding or a failing test, in its commit message.
@@ -38,20 +37,20 @@ report, a review finding or a failing test, in its commit message.
 | mutants, all modules / control | 85% / 70% | tile 30 of 30 / 17 of 20, core 29 of 30 / 18 of 20 | tile-10, core-12 | e0752ac |
 | tile size | 26,000 cells planned | 34,688 synthesized, 36,617 final without fill | tile-10 | 8cccfd4 |
 | core size | 14,000 cells planned | 11,539 synthesized, 24,155 final with the trees and hold buffers, without fill and taps | core-12 | e0752ac |
-| setup slack at SS | not negative | tile +56.0 ps; core +124.3 ps with the tile views, +56.0 ps flat | tile-10, core-12 | e0752ac |
-| hold slack | not negative | tile +7.3 ps; core -6.3 ps at FF and -1.4 ps at TT on ld_data[234], +2.5 ps at SS; flat -7.0 ps at FF into tile 6 | tile-10, core-12 | e0752ac |
+| setup slack at SS | not negative | tile +56.0 ps; core +112.1 ps with the tile views, +56.0 ps flat | tile-10, core-13b | 8e9fbd1 |
+| hold slack | not negative | tile +7.3 ps; core +6.4 ps at FF, +17.0 ps at TT, +28.0 ps at SS; flat +5.3 ps at func FF | tile-10, core-13b | 8e9fbd1 |
 | tile insertion and skew | 350 ps (plan 300), 80 ps (plan 60) at SS | 302.9 ps, 45.9 ps | tile-10 | 8cccfd4 |
-| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 624.2 ps, 94.7 ps at SS (74.8 ps at TT, 63.3 ps at FF); tile pins within 8.6 ps | core-12 | e0752ac |
-| clock slew | 60 ps at TT (sign-off) | tile passes; core 43.9 ps (own check) | tile-10, core-12 | e0752ac |
+| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 584.8 ps, 81.2 ps at SS (58.1 ps at TT, 44.7 ps at FF); tile pins within 12.4 ps | core-13b | 8e9fbd1 |
+| clock slew | 60 ps at TT (sign-off) | tile passes; core 40.2 ps | tile-10, core-13b | 8e9fbd1 |
 | tile utilization and aspect | 58%, 3:1 | 58.6% at floorplan, 61.9% final, 51.408 x 155.250 um | tile-10 | 8cccfd4 |
 | channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | core-12 | e0752ac |
 | west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF | core-12 | e0752ac |
 | SLVT share | 35% per block at most | tile 2.7%, core 0.4% | core-12 | e0752ac |
-| idle standard-cell power | 15% of full load at most | tile 2.0%; core 38.6% (its own standard cells) on the final netlists | core-12 | e0752ac |
-| static IR drop | tile 1%, core 2% | tile 0.18%; core 1.71% at a clock repeater | tile-10, core-12 | e0752ac |
-| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-10, core-12 | e0752ac |
-| power on the workload | reported | tile 8.674 mW, core 157.8 mW at TT | tile-10, core-12 | e0752ac |
-| Liberty views against flat timing | within 10 ps | tile up to 32.7 ps at SS, core up to 507.7 ps (rst_n) | core-12 | e0752ac |
+| idle standard-cell power | 15% of full load at most | tile 2.0%; core 38.3% (its own standard cells) on the final netlists | core-13b | 8e9fbd1 |
+| static IR drop | tile 1%, core 2% | tile 0.18%; core 1.71% at a clock repeater | tile-10, core-13b | 8e9fbd1 |
+| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-10, core-13b | 8e9fbd1 |
+| power on the workload | reported | tile 8.674 mW, core 157.8 mW at TT | tile-10, core-13b | 8e9fbd1 |
+| Liberty views against flat timing | within 10 ps | tile up to 32.7 ps at SS, core up to 518.8 ps (rst_n) | core-13b | 8e9fbd1 |
 | scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 608 or 609 and 1 x 113; 4 and 40 chains pass on the final netlists | core-12 | e0752ac |
 | four-state reset | no X after reset | passes (5 of 5) | core-12 | e0752ac |
 
@@ -103,6 +102,7 @@ rerunning only when the content of its inputs changes:
 | floorplan, global placement, placement | `floorplan`, `global_place`, `place` | 2_floorplan.odb, 3_1_global_place.odb, 3_place.odb |
 | clock tree with setup and hold repair | `cts` | 4_cts.odb |
 | global and detailed routing | `route` (8 threads, pinned) | 5_route.odb |
+| core only: ECO on the extracted wires (late clock groups lose delay stages, hold repair, the changed nets routed again) | `eco` (8 threads, pinned) | 5_eco.odb |
 | fill, extraction, GDS, views | `final` | 6_final.odb, .def, .v, .spef, .gds, views/ |
 
 `make final BLOCK=dmma_core` builds the tile first where its GDS or views
@@ -127,26 +127,27 @@ error while any of them fails; signoff/pending lists what is open.
 ## Known weaknesses
 
 - The core's clock trees are built by bisection in the flow script with
-  padding to a common arrival, not as the planned trunk. Insertion is
-  624.2 ps at SS against 595, and the tiles' internal maximum is the latest
-  arrival. Hold repair takes about 7,700 buffers at the clock stage, most
-  on scan paths.
+  padding to a common arrival on placement parasitics, not as the planned
+  trunk. Routing makes the long repeated branches up to 68 ps faster than
+  that estimate, and no single layer's RC fits every branch, so the ECO
+  stage takes whole padding stages out of the groups that come late on the
+  extracted wires. Insertion is 584.8 ps at SS against 595, with 10 ps to
+  spare, and skew 81.2 ps. Hold repair takes about 7,700 buffers at the
+  clock stage and 2,000 at the route stage, most on scan paths.
 - The clock distribution above the gates never stops, so the core's own
-  standard cells draw 38.6% of full load in idle. The idle measurement
+  standard cells draw 38.3% of full load in idle. The idle measurement
   plays back the tiles' RTL outputs instead of simulating the tiles, and
   the bench keeps toggling the load and command data in idle.
-- There is no ECO stage. The hold misses on the load inputs (-6.3 ps at FF
-  with OCV) and in flat timing (-7.0 ps at FF into the tiles) come from hold
-  repair at the route stage, which reads the tiles' views and works
-  without the sign-off's derates.
-- The core's static drop is 1.71% against 2%, with the worst point now at
-  a clock repeater, and the worst data slew is 319.5 ps against 320 ps.
-- On the layout of core-11, 385 of the clock nets took 1,641 of their
-  5,182 um on M3 and only 147 um on M5 and M6, below the M4 to M7 range set
-  for clocks, which the placement estimate on M5 does not see.
-- The Liberty views leave OCV out of their setup and hold arcs and keep the
-  late clock to output only, so they are up to 32.7 ps more optimistic than
-  flat timing at the tile's ports.
+- The Liberty views carry no OCV derate in their setup and hold arcs
+  (write_timing_model ignores the derates) and keep the late clock to
+  output only, so they are up to 32.7 ps more optimistic than flat timing
+  at the tile's ports. The core's hold repair takes the tile views' hold
+  constraints 12% larger to make up for it; flat timing passes with 5.3 ps
+  of hold at FF.
+- The core's static drop is 1.71% against 2% (core-13b), with the worst
+  point at a clock repeater.
+- Leaf clock nets route on the signal layers: the global router applies
+  the M4 to M7 clock range only to clock nets that drive no register.
 - Mutants that no test catches: the core's compute queue counter bit 2
   (the count never passes 3), the drain's group start, which only delays
   result beats, the early C read's condition, and in the tile a B queue
