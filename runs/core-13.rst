@@ -112,7 +112,7 @@ three tile stages. The ECO's detailed route ended with 0 violations and no pin a
 so its retry and the fallback to a full route from the guides did not run. The final stage read
 setup +115.3 ps at SS and hold +5.1 ps at FF.
 
-``make signoff`` (runs/excerpts/core-13_signoff.txt): the tile stays SIGNOFF PASS (26 checks),
+``make signoff`` (runs/excerpts/core-13_signoff.txt, worst paths in runs/excerpts/core-13_worst_paths.txt): the tile stays SIGNOFF PASS (26 checks),
 and ``signoff run signoff/dmma_core.toml --record`` gave **SIGNOFF PASS** with 29 checks.
 
 .. list-table::
