@@ -54,3 +54,9 @@ macro_mw.fakeram_256x64 = 6.0
 [[goal]]
 figure = "bench_step_cycles"
 max = 256
+
+# The outline fixed at RTL freeze: the tile row with channels of at most
+# 10 um and the bank slices below it.
+[[goal]]
+figure = "die_area_um2"
+max = 113000

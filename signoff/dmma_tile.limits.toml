@@ -20,3 +20,10 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# The outline fixed at RTL freeze: 58% starting utilization of the
+# synthesized cells at three times as tall as wide.
+[[goal]]
+figure = "die_area_um2"
+min = 7850
+max = 8150
