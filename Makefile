@@ -37,7 +37,7 @@ place: $(build)/3_place.odb
 cts: $(build)/4_cts.odb
 route: $(build)/5_route.odb
 eco: $(build)/5_eco.odb
-final: $(build)/6_final.gds $(build)/views/$(BLOCK).lef
+final: $(build)/6_final.gds $(build)/6_final.png $(build)/views/$(BLOCK).lef
 views: $(build)/views/$(BLOCK).lef
 
 $(build)/synth.hash: $(sources) $(setup) flow/lib/asap7.tcl $(wildcard flow/yosys/*) FORCE
@@ -62,7 +62,7 @@ $(build)/place.hash: $(build)/3_1_global_place.odb $(partition_views) flow/$(BLO
 	$(call hash,$(openroad_version))
 $(build)/3_place.odb: $(build)/place.hash
 	$(openroad) -log $(build)/logs/3_place.log flow/$(BLOCK)/place.tcl > /dev/null
-	$(PYTHON_EXE) flow/layout_image.py $(build)/3_place.def $(build)/3_place.png
+	$(PYTHON_EXE) flow/layout_image.py $(build)/3_place.def $(build)/3_place.png $(macro_lefs)
 	head -16 $(build)/reports/3_place.rpt
 
 $(build)/cts.hash: $(build)/3_place.odb flow/$(BLOCK)/clock.tcl $(setup) $(library) $(constraints) FORCE
@@ -102,11 +102,12 @@ platform := $(FLOW_HOME)/platforms/asap7
 cell_gds := $(foreach vt,L R SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 partition_gds := $(shell printf 'source %s\nputs [expr {[info exists partition_gds] ? $$partition_gds : ""}]\n' $(setup) | tclsh)
 partition_lef_file := $(shell printf 'source %s\nputs [expr {[info exists partition_lef] ? $$partition_lef : ""}]\n' $(setup) | tclsh)
+macro_lefs := $(platform)/lef/fakeram_256x64.lef $(partition_lef_file)
 $(build)/6_final.gds: $(build)/6_final.odb $(partition_gds) flow/gds/trim_short_ends.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform)/KLayout/asap7.lyt \
 	  --output $(build)/klayout.lyt --reference-dir $(build) \
 	  --lef-files $(platform)/lef/asap7_tech_1x_201209.lef $(wildcard $(platform)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
-	cp $(platform)/lef/fakeram_256x64.lef $(partition_lef_file) $(build)
+	cp $(macro_lefs) $(build)
 	sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $(build)/klayout.lyt
 	$(PYTHON_EXE) flow/gds/trim_short_ends.py $(build)/6_final.def $(platform)/lef/asap7_tech_1x_201209.lef \
 	  $(build)/6_final_stream.def
@@ -115,7 +116,10 @@ $(build)/6_final.gds: $(build)/6_final.odb $(partition_gds) flow/gds/trim_short_
 	  -rd tech_file=$(build)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(build)/logs/6_gds.log
 	mv $(build)/6_final_new.gds $@
-	$(PYTHON_EXE) flow/layout_image.py $(build)/6_final.def $(build)/6_final.png
+
+# layout picture: cells by kind, macros, clock wires and pins
+$(build)/6_final.png: $(build)/6_final.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(build)/6_final.def $@ $(macro_lefs)
 
 # abstract and one timing model a corner, each in a session of its own
 $(build)/views.hash: $(build)/$(VIEW_STAGE).odb flow/views.tcl $(partition_views) $(setup) $(library) $(constraints) FORCE
