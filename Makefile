@@ -162,6 +162,13 @@ FORCE:
 ci:
 	bash tests/ci.sh
 
+# the views of both levels, with a manifest, in build/handoff
+.PHONY: handoff
+handoff:
+	$(MAKE) BLOCK=dmma_tile final
+	$(MAKE) BLOCK=dmma_core final
+	bash flow/handoff.sh
+
 # idle and full-load power of the routed tile, from a gate-level replay of the workload
 .PHONY: idle_power
 idle_power:
