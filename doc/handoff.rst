@@ -1,0 +1,509 @@
+Bisoke-DMMA integration notes
+=============================
+
+``dmma_core`` is a hard macro of 530.928 x 211.410 um for ASAP7 at 800 MHz.
+It contains eight copies of the hard partition ``dmma_tile`` (51.408 x
+155.250 um) in one row and ten ``fakeram_256x64`` SRAMs from the kit. Its
+ports, commands, registers and resets are specified in the interface
+specification. This manual describes the views that the chip-level team
+receives, how they were made, and what the core expects from its
+surroundings.
+
+Unless a figure names another run, the figures below are of run core-13b
+(commit 8e9fbd1) for the core and run tile-10 (commit 8cccfd4) for the
+tile, whose records are in runs/.
+
+Views
+-----
+
+``make handoff`` builds both levels to their final stage, then
+flow/handoff.sh copies the views into build/handoff/, one folder a level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - contents and origin
+   * - ``LEVEL.gds``
+     - Layout, streamed out by KLayout from the final DEF with the kit's
+       cell GDS (Makefile, rule of 6_final.gds). The core's GDS contains the
+       tile's. The kit has only an abstract of ``fakeram_256x64``, so the
+       ten SRAM cells in the core's GDS are empty, and the SRAM layout must
+       be merged by the chip team.
+   * - ``LEVEL.lef``
+     - Abstract, written by ``write_abstract_lef`` in flow/views.tcl. The
+       obstructions cover the whole outline on every routing layer of the
+       level (M1 to M6 for the tile, M1 to M7 for the core). Supply pins are
+       on M6 for the tile and on M9 for the core.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing models, one a corner, each written by ``write_timing_model``
+       in a session of its own (flow/views.tcl) from the final database,
+       its SPEF and the ``func`` constraints with propagated clocks. They
+       contain no power data, and their area is the area of the cells
+       inside, not that of the outline.
+   * - ``LEVEL.v``
+     - Final netlist without power pins, fill or tap cells
+       (flow/LEVEL/final.tcl). The core's netlist instantiates
+       ``dmma_tile`` and ``fakeram_256x64``.
+   * - ``LEVEL_pg.v``
+     - Final netlist with power pins and tap cells, without fill.
+   * - ``LEVEL.spef``
+     - Parasitics of the level's own nets, extracted by OpenRCX with the
+       kit's rcx_patterns.rules (flow/LEVEL/final.tcl). The core's SPEF
+       stops at the tile pins. Each tile copy takes the tile's SPEF.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of the two modes, copied from constraints/.
+   * - ``MANIFEST.txt``
+     - Commit of the checkout with its state (clean or dirty), run name,
+       tool versions, and size, SHA-256 and source of every file. It also
+       lists the kit's SRAM LEF and Liberty, which the views need but which
+       are not copied.
+   * - ``SHA256SUMS``
+     - Checksums in the format of ``sha256sum -c``.
+
+Every text view starts with one comment line, added when packaging, that
+names the file's generator, its source in the build, the commit and its
+state, and the run. The run is given as ``make handoff RUN=name``. The
+script stops before writing anything if a view is missing or empty, and
+reads the text views of each level back in OpenROAD
+(flow/handoff_read.tcl): the LEFs, the three models, the netlist linked
+against the kit and the tile's views, and the SPEF. The netlist with power
+pins and the SDC files are not read back.
+
+``make handoff`` was run on the build of runs tile-10 and core-13b, where no
+flow stage was out of date. It has not been run from a clean checkout.
+
+Corners and margins
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - voltage
+     - temperature
+     - used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold, insertion delay, views
+   * - TT
+     - 0.70 V
+     - 25 C
+     - clock slew, power, static IR drop, views
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold and setup, views
+
+Both modes carry 5% OCV, early 0.95 and late 1.05 on cell and net delays.
+The SRAM has only a typical model, so its cells are derated by 10% at every
+corner. Clock uncertainty is 40 ps for setup and 10 ps for hold on ``clk``
+and ``hclk`` in both modes.
+
+The kit provides one extraction rule set (rcx_patterns.rules, a single
+model) and no RC corners, so one SPEF serves SS, TT and FF. Its setRC.tcl
+holds one set of layer resistances and capacitances, which the flow uses
+only for estimates before extraction. Wire
+capacitance is the same at the slow and the fast corner (49.7 pF in the
+core), and only the cells differ between corners.
+
+The Liberty views carry no OCV derate in their arcs, because
+``write_timing_model`` ignores the derates. At the chip level the 5% derate
+must be applied to the views' arcs as cell delays, as the core's SDC does
+for the tile.
+
+Port drivers and loads
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption
+     - value
+     - where
+   * - driver of every input, the clocks included
+     - ``BUFx4_ASAP7_75t_R``, pin Y
+     - ``set_driving_cell`` in both SDC files of each level
+   * - load on every input and output
+     - 4 fF
+     - ``set_load``
+   * - driver in the Liberty views
+     - none
+     - flow/views.tcl sets ``::port_driver none``
+
+The input pin capacitance of the core is 0.66 to 4.27 fF at SS, 1.89 fF on
+``clk`` and 1.31 fF on ``hclk``. The tile's inputs are 0.59 to 3.80 fF, and
+its ``clk`` pin is 11.10 fF. A weaker driver or a larger load than the
+above must be timed with the views, which carry the pin capacitances and
+the output load tables.
+
+Port budgets count from the mean clock arrival at the registers behind the
+ports, not from the clock pin. The SDC files compute that reference with
+``at_mean_arrival``, which they take from the sign-off tool's
+/opt/signoff/sdc.tcl. A flow without that tool replaces ``{*}$core``,
+``{*}$fabric`` and ``{*}$outside`` by ``-clock clk`` or ``-clock hclk``,
+adds the mean arrival below to every input delay and subtracts it from
+every output delay.
+
+.. note::
+
+   Mean clock arrival at the port registers, from the sign-off run of
+   core-13b (the tile's run in the same ``make signoff``). These figures
+   will be updated from the final sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - SS
+     - TT
+     - FF
+   * - ``dmma_core``
+     - ``clk``
+     - 556.7 ps
+     - 414.2 ps
+     - 332.4 ps
+   * - ``dmma_core``
+     - ``hclk``
+     - 125.1 ps
+     - 89.5 ps
+     - 69.7 ps
+   * - ``dmma_tile``
+     - ``clk``
+     - 272.8 ps
+     - 198.7 ps
+     - 157.7 ps
+
+Clocks at the pins
+------------------
+
+``clk`` runs at 1.25 ns and ``hclk`` at 2.5 ns in ``func``, and both at
+10 ns in ``shift``. The two clocks are asynchronous, and every crossing
+between them passes a synchronizer or handshake inside the core. The trees
+are built from the clock pins and are complete. No clock leaves the core.
+
+.. note::
+
+   Insertion delay and skew from the clock pins, without OCV derates, from
+   flow/checks/clock_tree.tcl (runs/excerpts/core-13_clock_tree.txt and
+   runs/tile-10.rst). These figures will be updated from the final
+   sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - corner
+     - earliest
+     - latest
+     - skew
+   * - ``dmma_core``
+     - ``clk``
+     - SS
+     - 503.6 ps
+     - 584.8 ps
+     - 81.2 ps
+   * - ``dmma_core``
+     - ``clk``
+     - TT
+     - 377.9 ps
+     - 436.1 ps
+     - 58.1 ps
+   * - ``dmma_core``
+     - ``clk``
+     - FF
+     - 306.1 ps
+     - 350.9 ps
+     - 44.7 ps
+   * - ``dmma_core``
+     - ``hclk``
+     - SS
+     - 120.3 ps
+     - 133.0 ps
+     - 12.7 ps
+   * - ``dmma_tile``
+     - ``clk``
+     - SS
+     - 257.0 ps
+     - 302.9 ps
+     - 45.9 ps
+   * - ``dmma_tile``
+     - ``clk``
+     - TT
+     - 186.2 ps
+     - 220.6 ps
+     - 34.3 ps
+   * - ``dmma_tile``
+     - ``clk``
+     - FF
+     - 147.0 ps
+     - 175.2 ps
+     - 28.2 ps
+
+The core's figures include the tiles' registers, reached through the tile
+clock pins at 298.8 to 311.2 ps at SS. The tile's own figures are measured
+from its ``clk`` port with the BUFx4 driver of its SDC. Its SS view gives
+204.8 to 262.3 ps as the internal latency from the pin.
+
+The worst clock transition is 40.2 ps at TT in the core (sign-off ``clocks``
+check, limit 60 ps) and 51.3 ps at SS at ``u_tile_0/clk``. In the tile it
+is 51.1 ps at TT and 72.6 ps at SS at the root buffer's input, behind the
+BUFx4 driver of its SDC.
+
+The integrator must provide:
+
+* ``clk`` and ``hclk`` at their periods, both running during either
+  reset, with a transition at the pin no slower than that of a
+  ``BUFx4_ASAP7_75t_R`` driving the pin alone;
+* a clock at ``clk`` early enough that the registers on the other side of
+  the core's ports see their edge at the core's mean arrival above, or
+  budgets that allow for the difference;
+* for a design that places ``dmma_tile`` itself, clock pins of neighbouring
+  tiles within the skew that the A and drain pass paths allow. In the core
+  they are within 12.4 ps at SS, and flat timing leaves at least 244.7 ps
+  of setup at SS and 14.0 ps of hold at FF on the paths into and out of
+  the tiles (runs/excerpts/core-13_flat.txt).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - level
+     - timing
+     - minimum length
+   * - ``rst_n``
+     - core
+     - asynchronous; ``set_max_delay 1250 -ignore_clock_latency`` from
+       the pin to the first synchronizer stage
+     - the longer of 8 ``clk`` and 6 ``hclk`` cycles
+   * - ``hresetn``
+     - core
+     - assertion at any time, release synchronous to ``hclk``; timed as an
+       ``hclk`` input with 1.25 ns
+     - the longer of 6 ``hclk`` and 8 ``clk`` cycles
+   * - ``rst_n``
+     - tile
+     - synchronous to ``clk`` from the core's reset synchronizer; 450 ps
+       input budget, registered once in the tile
+     - one ``clk`` cycle
+
+Both clocks must run during either reset. While the logic behind a port is
+in reset the port takes no transfer. The rest is specified in the interface
+specification, section Resets.
+
+Scan
+----
+
+Every flop is a scan flop, and each chain stays within one clock.
+``scan_en`` is held low in ``func`` and high in ``shift``, where every
+clock gate is open and both clocks run at 10 ns. The design has no test
+compression and no test controller, and the hand-off contains no scan DEF
+or test protocol file. The chain order is that of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - length
+     - port timing in ``shift``
+   * - ``dmma_core``
+     - 0 to 31, through the tiles
+     - ``clk``
+     - 667 each, in the tile
+     - 625 ps input, 560 ps output
+   * - ``dmma_core``
+     - 32 to 38
+     - ``clk``
+     - 608 or 609
+     - 625 ps input, 560 ps output
+   * - ``dmma_core``
+     - 39
+     - ``hclk``
+     - 113
+     - 1.25 ns input and output
+   * - ``dmma_tile``
+     - 0 to 3
+     - ``clk``
+     - 667
+     - 450 ps input, 800 ps output
+
+The shift simulation (flow/scan/shift_sim.sh) passes every chain on the
+final netlists, 4 in the tile and 40 in the core (core-12, and again in the
+``make signoff`` of core-13b). The floorplan check (``make check_floorplan``
+with ``PLACED_DB`` set to the final database) holds on the final databases
+of tile-10 and core-13b: the chains, pin sides, pin pairs, macro
+orientations and the tile row are as planned.
+
+Power
+-----
+
+.. note::
+
+   Power and IR figures of core-13b; the tile's IR drop is from its
+   sign-off run in the same ``make signoff``. These figures will be
+   updated from the final sign-off run.
+
+Power is computed by the sign-off ``power`` check at TT on the sustained
+workload of the testbench (8,419 ns, clocks at their ``func`` periods),
+with activity from a simulation without cell delays, so glitch power is
+left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power at TT
+   * - core's own standard cells (clock 2.27, sequential 1.30,
+       combinational 1.83 mW)
+     - 5.4 mW
+   * - eight tiles, each at the 8.674 mW of the tile's run
+     - 69.4 mW
+   * - ten SRAMs, the rest of the macro power
+     - 83.0 mW
+   * - ``dmma_core`` in all
+     - 157.8 mW
+
+The SRAM figure rests on the kit's abstract SRAM model and on the 6 mW per
+SRAM that signoff/dmma_core.limits.toml states, so it is an estimate.
+
+In idle, with the clocks running, the tile's standard cells draw 2.0% of
+their full load (0.287 of 14.027 mW, flow/power/idle_power.sh), and the
+core's own standard cells 38.3% (2.786 of 7.272 mW,
+flow/power/idle_power_core.sh), against the specification's 15%. The
+clock distribution above the core's clock gates keeps running in idle and
+draws 1.830 mW of the core's 2.786 mW. The idle figures leave out the
+SRAMs, and the core's measurement plays back the tiles' recorded RTL
+outputs instead of simulating the tiles.
+
+The static IR drop is analysed at TT with 6 mW per SRAM, as
+signoff/dmma_core.limits.toml states. The core is fed at 100 points on its
+M9 straps, about 50 um apart, which stand in for the chip grid. The tile
+is fed over its 29 supply pin shapes on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - core
+     - tile
+     - sum
+     - limit
+   * - VDD
+     - 1.71%, at ``clkbuf_long_1``
+     - 0.12%
+     - 1.83%
+     - 3%
+   * - VSS
+     - 1.55%, at ``u_bank_a1.u_ram``
+     - 0.18%
+     - 1.73%
+     - 3%
+
+The chip grid must feed the core's M9 straps at least as densely as the
+analysis assumes.
+
+ECO on the routed core
+----------------------
+
+The core has an ECO stage between routing and the final stage,
+flow/dmma_core/eco.tcl (``make eco BLOCK=dmma_core``, 8 threads). It works
+on the routed database 5_route.odb as follows.
+
+#. Extract the routed wires in a session of its own
+   (flow/dmma_core/extract.tcl), since extraction drops the router's
+   patches from the database it runs on.
+#. Take whole BUFx2 delay stages out of every padded clock group whose
+   latest register comes after 585 ps at SS, and delay stages out of the
+   tile branch while the tiles' earliest register stays within 90 ps of
+   the core's latest.
+#. Repair slew and capacitance, then hold with 8 ps of margin, with
+   ``scan_en`` left free so that shift paths are repaired too. The tile
+   views' hold checks are taken 12% larger here, as at the clock and route
+   stages, because the views are optimistic.
+#. Lock every unchanged cell, legalize the new and resized ones, and
+   remove the wires of the nets they touch.
+#. Route those nets again by incremental global route and detailed route.
+   A pin that loses its access point gets its net routed again. After five
+   such rounds, or when the router names no pin, every signal wire is
+   removed and the design is routed again from its guides.
+#. Save 5_eco.odb, from which ``make final`` builds the final views.
+
+On core-13b the stage took out 26 group stages and one tile stage, added 60
+hold buffers, routed 68 nets again and ended with no router violation.
+
+The tile has no ECO stage. The repository holds no ECO beyond this stage.
+A later change would follow the same pattern: the RTL and scripts of the
+released design stay as they are, so that ``make`` rebuilds its database,
+the change is a script on the routed database with any RTL or test change
+as a patch that make applies to a copy, and it is signed off with a
+configuration of its own that includes the same limits and names what is
+frozen.
+
+Open items and weaknesses
+-------------------------
+
+.. note::
+
+   Figures of core-13b and tile-10. This list will be updated from the
+   final sign-off run and signoff/pending.
+
+The design is SIGNOFF PASS at both levels, but two of the project's own
+checks still miss their targets (signoff/pending).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - item
+     - figure
+     - effect on integration
+   * - Liberty views against flat timing (target 10 ps)
+     - The tile's views are up to 32.7 ps more optimistic than flat timing
+       (``dr_in_tag[0]`` setup at SS). The core's other ports differ by up
+       to 49.5 ps (``ld_valid`` setup at SS), and ``rst_n`` by 518.8 ps
+       under its ``-ignore_clock_latency`` bound.
+     - Timing with the views is optimistic at the ports. Time the core
+       flat with the netlists and SPEF of both levels (as flow/sta/flat.tcl
+       does), or keep that much margin at its ports.
+   * - idle power of the core's own standard cells (target 15%)
+     - 38.3%
+     - The core's own standard cells draw about 2.8 mW in idle, besides
+       the SRAMs and tiles.
+   * - SRAM views
+     - The kit's ``fakeram_256x64`` has an abstract, one typical Liberty
+       model and no layout.
+     - The SRAM layout must be merged into the GDS, and SRAM timing, power
+       and IR drop are estimates.
+   * - one extraction corner
+     - The kit's rules have one model.
+     - The same parasitics are used at SS, TT and FF.
+   * - SDC dependency
+     - The SDC files source /opt/signoff/sdc.tcl.
+     - See the section on port drivers and loads.
+   * - hold margin
+     - +6.4 ps at FF with the views, +5.3 ps in flat timing (``func`` FF)
+     - Little room for a later clock edge at the receiving registers.
+   * - static IR drop
+     - 1.71% against 2% in the core, worst at a clock repeater
+     - A chip grid sparser than the analysed feed points can exceed the
+       core's share.
+   * - clock routing
+     - Leaf clock nets route on the signal layers, because the global
+       router keeps the M4 to M7 clock range only for nets that drive no
+       register.
+     - None at the pins.
+   * - test
+     - No scan DEF or test protocol file, and no ATPG run.
+     - Pattern generation starts from the netlist.
+
+The gaps of the testbench (mutants that no test catches and two unreached
+branches of the L4 exponent select) are listed in the README.

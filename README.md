@@ -8,11 +8,17 @@ copies of the hardened partition `dmma_tile` in one row (tile j computes
 column j), ten `fakeram_256x64` SRAMs, the sequencer, feeders, load path,
 gather and an AHB-Lite slave. A step takes 256 cycles, back to back.
 
-<img src="runs/dmma_tile_final.png" alt="dmma_tile, routed and filled" width="120">
+<img src="runs/dmma_tile_final.png" alt="dmma_tile, routed" width="120">
 
-`dmma_tile` routed and filled (run tile-10), 51.4 x 155.3 um, with its A and
+`dmma_tile` routed (run tile-10), 51.4 x 155.3 um, with its A and
 drain pins on the west and east edges and its feeder, clock, reset and scan
-pins on the south edge.
+pins on the south edge. The core's picture is runs/dmma_core_final.png
+(run core-13b). In both, flow/layout_image.py draws scan flops blue, clock
+gates red, buffers and inverters (hold buffers included) orange, other
+logic grey, the routed clock nets pink and the pins green, and leaves out
+fill, decap and tap cells. The core's tiles are blue-grey boxes and its
+SRAMs green boxes. The placement pictures in runs/ come from an earlier
+version of the script (runs/tile-02.rst).
 
 ## Status
 
@@ -61,7 +67,7 @@ of all runs in runs/runs.csv and the sign-off figures in runs/signoff.csv.
 
 | path | contents |
 |---|---|
-| doc/ | plan.rst (the specification and its floorplan and clocking), interface.rst (ports, commands, registers, resets), design_review.rst |
+| doc/ | plan.rst (the specification and its floorplan and clocking), interface.rst (ports, commands, registers, resets), design_review.rst, handoff.rst (integration notes), release-notes.rst |
 | rtl/ | Verilog: rtl/tile (the partition), rtl/core (the top), the wrappers `dmma_sram`, `dmma_clock_gate`, `dmma_sync`, and `dmma_config.vh` with `BQ_DEPTH` |
 | model/ | the binary64 reference and the command-level model, with their tests |
 | tb/ | the self-checking testbench of `dmma_core` and models for the project's own simulations |
@@ -108,8 +114,10 @@ rerunning only when the content of its inputs changes:
 `make final BLOCK=dmma_core` builds the tile first where its GDS or views
 are missing. The hand-off views of each level are 6_final.gds, views/BLOCK.lef,
 views/BLOCK_{SS,TT,FF}.lib (each written in a session of its own from the
-SDC without a driving cell), 6_final.v, 6_final.spef and the SDC files in
-constraints/.
+SDC without a driving cell), 6_final.v, 6_final_pg.v, 6_final.spef and the
+SDC files in constraints/. `make handoff RUN=name` builds both levels to
+that stage and copies their views, each text view with a header line, into
+build/handoff/ with a manifest of checksums and the commit (doc/handoff.rst).
 
     make signoff
 
