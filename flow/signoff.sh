@@ -62,7 +62,7 @@ start scan_sim_dmma_tile env BLOCK=dmma_tile SCAN_OUT=$out/scan_dmma_tile bash f
 start scan_sim_dmma_core env BLOCK=dmma_core SCAN_OUT=$out/scan_dmma_core bash flow/scan/shift_sim.sh
 start xcheck env BUILD=$out/xcheck bash tests/xcheck/run.sh
 start idle_power bash flow/power/idle_power.sh
-start idle_power_core env POWER_CORE_OUT=$out/power_core bash flow/power/idle_power_core.sh
+start idle_power_dmma_core env POWER_CORE_OUT=$out/power_core bash flow/power/idle_power_core.sh
 
 # the top's run needs the tile's own run to have passed first
 wait "${pids[0]}"

@@ -30,6 +30,10 @@
   bench.dut.tile.dr_out_data \
 }
 
+`define TILE_PORTS(index, tile) \
+  $fwrite(tile_ports[index], "%0.3f %h %h\n", $realtime, {`TILE_INPUTS(tile), bench.dut.tile.scan_in}, \
+    `TILE_OUTPUTS(tile));
+
 module dmma_core_power_trace;
 
   timeunit 1ns;
@@ -94,8 +98,10 @@ module dmma_core_power_trace;
 
   string port_file;
   string tile_file;
+  string tile_prefix;
   int ports;
   int tiles;
+  int tile_ports[8];
 
   // a line at every change of the inputs, both clocks included, with the outputs of that moment
   initial begin
@@ -128,9 +134,36 @@ module dmma_core_power_trace;
     end
   end
 
+  // each tile's ports with its scan inputs, in the form that the tile netlist's replay reads
+  initial begin
+    if (!$value$plusargs("tile_prefix=%s", tile_prefix)) begin
+      tile_prefix = "build/power_core/tile";
+    end
+    foreach (tile_ports[index]) begin
+      tile_ports[index] = $fopen($sformatf("%s_%0d_ports.txt", tile_prefix, index), "w");
+      if (tile_ports[index] == 0) begin
+        $fatal(1, "cannot write %s_%0d_ports.txt", tile_prefix, index);
+      end
+    end
+    forever begin
+      @(negedge bench.dut.clk);
+      `TILE_PORTS(0, u_tile_0)
+      `TILE_PORTS(1, u_tile_1)
+      `TILE_PORTS(2, u_tile_2)
+      `TILE_PORTS(3, u_tile_3)
+      `TILE_PORTS(4, u_tile_4)
+      `TILE_PORTS(5, u_tile_5)
+      `TILE_PORTS(6, u_tile_6)
+      `TILE_PORTS(7, u_tile_7)
+    end
+  end
+
   final begin
     $fclose(ports);
     $fclose(tiles);
+    foreach (tile_ports[index]) begin
+      $fclose(tile_ports[index]);
+    end
   end
 
 endmodule

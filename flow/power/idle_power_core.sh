@@ -5,34 +5,40 @@ export POWER_CORE_OUT=$out
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 openroad="openroad -no_init -no_splash -exit -threads 1"
 mkdir -p $out
+rm -f $out/*.log $out/*.rpt $out/*.json $out/*.vcd $out/*.txt
 
 # workload on the RTL, with the ports of the core recorded at every change of an input
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
   -Irtl -Irtl/tile -Irtl/core --top-module dmma_core_power_trace --Mdir $out/rtl_obj -o bench -j 3 \
   $files tb/models/*.v tb/dmma_tb.sv flow/power/dmma_core_power_trace.sv > $out/verilator.log
-$out/rtl_obj/bench +test=workload +ports=$out/core_ports.txt +tiles=$out/tile_ports.txt > $out/workload.log
+$out/rtl_obj/bench +test=workload +ports=$out/core_ports.txt +tiles=$out/tile_ports.txt +tile_prefix=$out/tile \
+  > $out/workload.log
 grep -q "^BENCH PASS" $out/workload.log
 figure() {
   sed -n "s/^FIGURE $1 //p" $out/workload.log | grep -x '[0-9]\+'
 }
-load_start=$(figure load_start_ns)
-load_end=$(figure load_end_ns)
-idle_start=$(figure idle_start_ns)
-idle_end=$(figure idle_end_ns)
+declare -A start end
+start[load]=$(figure load_start_ns)
+end[load]=$(figure load_end_ns)
+start[idle]=$(figure idle_start_ns)
+end[idle]=$(figure idle_end_ns)
 grep "^FIGURE" $out/workload.log
 
-# final netlist of the core; the kit has simulation models of the RVT cells only, so the other
+# final netlists; the kit has simulation models of the RVT cells only, so the other
 # threshold voltages take the RVT models and every scan flop size the SDFHx1 model
-$openroad -log $out/netlist.log > /dev/null <<TCL
-read_db build/dmma_core/6_final.odb
-write_verilog $out/dmma_core_cells.v
+for block in dmma_core dmma_tile; do
+  $openroad -log $out/netlist_$block.log > /dev/null <<TCL
+read_db build/$block/6_final.odb
+write_verilog $out/${block}_cells.v
 TCL
-sed -E 's/^( +)SDFHx[0-9]+_ASAP7_75t_[A-Z]+ /\1SDFHx1_ASAP7_75t_R /; s/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
-  $out/dmma_core_cells.v > $out/dmma_core_replay.v
+  sed -E 's/^( +)SDFHx[0-9]+_ASAP7_75t_[A-Z]+ /\1SDFHx1_ASAP7_75t_R /; s/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
+    $out/${block}_cells.v > $out/${block}_replay.v
+done
 
-# The tiles play back their recorded outputs, because eight RTL tiles slow Icarus down more than a hundred
-# times slower; the outputs of the tiles are registers, and their inputs are checked against the RTL.
+# In the core's run the tiles play back their recorded outputs, because eight tile netlists slow Icarus
+# down too far; the outputs of the tiles are registers, and their inputs are checked against the RTL.
+# Each tile netlist then runs on its own with the same recorded ports.
 {
   sed -n '1,/^);/p' rtl/tile/dmma_tile.v | sed 's/output reg /output wire/'
   cat <<'VERILOG'
@@ -50,38 +56,60 @@ VERILOG
 } > $out/dmma_tile_playback.v
 
 echo "+timescale+1ns/1ps" > $out/replay.cmd
-iverilog -c $out/replay.cmd -g2012 -s dmma_core_replay -o $out/replay.vvp \
-  flow/power/dmma_core_replay.sv $out/dmma_core_replay.v $out/dmma_tile_playback.v tb/models/fakeram_256x64.v \
-  flow/power/models/SDFHx1_ASAP7_75t_R.v tb/models/ICGx4_ASAP7_75t_R.v \
-  $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v \
-  $cells/asap7sc7p5t_OA_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/empty.v > $out/iverilog.log 2>&1
+cell_models="tb/models/ICGx2_ASAP7_75t_R.v tb/models/ICGx4_ASAP7_75t_R.v flow/power/models/SDFHx1_ASAP7_75t_R.v
+  $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v
+  $cells/asap7sc7p5t_OA_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/empty.v"
+iverilog -c $out/replay.cmd -g2012 -s dmma_core_replay -o $out/core_replay.vvp flow/power/dmma_core_replay.sv \
+  $out/dmma_core_replay.v $out/dmma_tile_playback.v tb/models/fakeram_256x64.v $cell_models > $out/iverilog_core.log 2>&1
+iverilog -c $out/replay.cmd -g2012 -s dmma_tile_replay -o $out/tile_replay.vvp flow/power/dmma_tile_replay.sv \
+  $out/dmma_tile_replay.v $cell_models > $out/iverilog_tile.log 2>&1
 
-# One replay a window, each checking the outputs of the core against the RTL at every falling edge of
-# clk. The inputs of the tiles are checked from the load window on, because the SRAM model holds
-# unknown read data in Icarus until the first read of its bank, where Verilator starts at zero.
-vvp -n $out/replay.vvp +ports=$out/core_ports.txt +tiles=$out/tile_ports.txt +tile_check_from_ns=$load_start \
-  +vcd=$out/load.vcd +dump_start_ns=$load_start +dump_end_ns=$load_end > $out/replay_load.log &
-load_pid=$!
-vvp -n $out/replay.vvp +ports=$out/core_ports.txt +tiles=$out/tile_ports.txt +tile_check_from_ns=$load_start \
-  +vcd=$out/idle.vcd +dump_start_ns=$idle_start +dump_end_ns=$idle_end > $out/replay_idle.log
-wait $load_pid
-for window in load idle; do
-  grep "^replay\|mismatch" $out/replay_$window.log
-  grep -q "^REPLAY PASS" $out/replay_$window.log
-done
+# replay and power of one window of one block
+measure() {
+  local name=$1 window=$2 block=$3 vvp=$4
+  shift 4
+  vvp -n $vvp "$@" +vcd=$out/$name.$window.vcd +dump_start_ns=${start[$window]} +dump_end_ns=${end[$window]} \
+    > $out/$name.replay_$window.log
+  grep -q "^REPLAY PASS" $out/$name.replay_$window.log
+  BLOCK=$block THREADS=1 WINDOW=$window POWER_NAME=$name POWER_SCOPE=${block}_replay/dut \
+    $openroad -log $out/$name.$window.log flow/power/idle_power_core.tcl > /dev/null
+}
 
-# power of each window, a thread each; every pin must carry an activity from its window
-BLOCK=dmma_core THREADS=1 WINDOW=load $openroad -log $out/load.log flow/power/idle_power_core.tcl > /dev/null &
-load_pid=$!
-BLOCK=dmma_core THREADS=1 WINDOW=idle $openroad -log $out/idle.log flow/power/idle_power_core.tcl > /dev/null
-wait $load_pid
+# at most four jobs at a time
+wait_for_slot() {
+  while [ "$(jobs -pr | wc -l)" -ge 4 ]; do
+    wait -n || true
+  done
+}
+
+# The core's replays check its outputs at every falling edge of clk and the tiles' inputs from the
+# load window on, because the SRAM model holds unknown read data in Icarus until the first read of
+# its bank, where Verilator starts at zero. The tiles' replays check their outputs at every edge.
 for window in load idle; do
-  if ! grep -q "^unannotated *0$" $out/$window.annotation.rpt; then
-    echo "$window: pins without activity" >&2
-    head -20 $out/$window.unannotated.rpt >&2
-    exit 1
-  fi
-  sed -n 's/^vcd */'$window' annotated pins /p' $out/$window.annotation.rpt
-  sed "s/^/$window /" $out/$window.clock.rpt
+  wait_for_slot
+  measure core $window dmma_core $out/core_replay.vvp +ports=$out/core_ports.txt +tiles=$out/tile_ports.txt \
+    +tile_check_from_ns=${start[load]} &
 done
-python3 flow/power/idle_share_core.py $out/load.power.json $out/idle.power.json | tee $out/idle_power.txt
+for window in load idle; do
+  for tile in 0 1 2 3 4 5 6 7; do
+    wait_for_slot
+    measure tile_$tile $window dmma_tile $out/tile_replay.vvp +ports=$out/tile_${tile}_ports.txt &
+  done
+done
+wait
+
+# every pin must carry an activity from its window
+for name in core tile_0 tile_1 tile_2 tile_3 tile_4 tile_5 tile_6 tile_7; do
+  for window in load idle; do
+    grep "^replay\|mismatch" $out/$name.replay_$window.log | sed "s/^/$name $window /"
+    grep -q "^REPLAY PASS" $out/$name.replay_$window.log
+    if ! grep -q "^unannotated *0$" $out/$name.$window.annotation.rpt; then
+      echo "$name $window: pins without activity" >&2
+      head -20 $out/$name.$window.unannotated.rpt >&2
+      exit 1
+    fi
+    sed -n "s/^vcd */$name $window annotated pins /p" $out/$name.$window.annotation.rpt
+    sed "s/^/$name $window /" $out/$name.$window.clock.rpt
+  done
+done
+python3 flow/power/idle_share_core.py $out ${IDLE_LIMIT:-15} | tee $out/idle_power.txt

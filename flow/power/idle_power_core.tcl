@@ -1,27 +1,43 @@
 source flow/lib/flow.tcl
 
-# one window a session, at the typical corner
+# one window of one block a session, at the slow and the typical corner
 set window $::env(WINDOW)
 set power_dir $::env(POWER_CORE_OUT)
+set name $::env(POWER_NAME)
+set corners {ss tt}
 
-foreach file [liberty_files TT $vt_list] {
-  read_liberty $file
+define_corners {*}$corners
+foreach corner $corners {
+  set view [string toupper $corner]
+  foreach file [liberty_files $view $vt_list] {
+    read_liberty -corner $corner $file
+  }
+  if {[info exists macros]} {
+    foreach macro $macros {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+  if {[info exists partition_liberty]} {
+    read_liberty -corner $corner [dict get $partition_liberty $view]
+  }
 }
-foreach macro $macros {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
-read_liberty [dict get $partition_liberty TT]
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
 
-read_vcd -scope dmma_core_replay/dut $power_dir/$window.vcd
-report_activity_annotation > $power_dir/$window.annotation.rpt
-report_activity_annotation -report_unannotated > $power_dir/$window.unannotated.rpt
-report_power -digits 6 > $power_dir/$window.power.rpt
-report_power -digits 6 -format json > $power_dir/$window.power.json
+# read_spef without -corner annotates the first corner only
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+read_vcd -scope $::env(POWER_SCOPE) $power_dir/$name.$window.vcd
+report_activity_annotation > $power_dir/$name.$window.annotation.rpt
+report_activity_annotation -report_unannotated > $power_dir/$name.$window.unannotated.rpt
+foreach corner $corners {
+  report_power -scene $corner -digits 6 > $power_dir/$name.$window.$corner.power.rpt
+  report_power -scene $corner -digits 6 -format json > $power_dir/$name.$window.$corner.power.json
+}
 
 # registers that see clock edges, open gates and active tree buffers in the window
 proc toggling {pins} {
@@ -43,7 +59,7 @@ foreach cell [get_cells -filter "ref_name =~ *BUF*"] {
     lappend tree_outputs $pin
   }
 }
-set out [open $power_dir/$window.clock.rpt w]
+set out [open $power_dir/$name.$window.clock.rpt w]
 puts $out [format "%-14s %5d of %5d clocked" registers [toggling [get_pins -of_objects $registers -filter "name == CLK"]] [llength $registers]]
 puts $out [format "%-14s %5d of %5d open" "clock gates" [toggling [get_pins -of_objects $gates -filter "name == GCLK"]] [llength $gates]]
 puts $out [format "%-14s %5d of %5d toggling" "tree buffers" [toggling $tree_outputs] [llength $tree_outputs]]
