@@ -206,9 +206,10 @@ clock arrival at the port registers.
 
 The three data ports use valid and ready. A transfer takes place at a rising
 edge of ``clk`` where both are high. A source holds valid and data until the
-transfer. ``cmd_ready`` and ``ld_ready`` are driven directly by registers.
-``res_ready`` acts in the cycle it is sampled, so the next beat can be
-presented in the cycle after each transfer.
+transfer. While ``cmd_valid`` or ``ld_valid`` is low, its data may change at
+any time and the core ignores it. ``cmd_ready`` and ``ld_ready`` are driven
+directly by registers. ``res_ready`` acts in the cycle it is sampled, so
+the next beat can be presented in the cycle after each transfer.
 
 Scan chains 0 to 31 pass through the tiles (tile t holds chains 4t to
 4t+3), chains 32 to 38 hold the ``clk`` registers of the top, and chain 39

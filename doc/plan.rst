@@ -349,6 +349,32 @@ sequencer, with its delay counted in the trunk's share of the insertion
 delay. The trial tree of the tile gave an idle share of 2.2% on the
 workload (runs/tile-07.rst), so no per-tile gate is added.
 
+The idle share of the core is the standard-cell power of the top and its
+eight tiles in the workload's idle window, divided by that in its full-load
+window, taken at SS. The SRAMs are left out, because the limit applies to
+standard-cell power. Full load runs from the first result beat of step 4 to
+that of step 12 of the sustained workload, which covers two groups of four
+steps. The idle window opens 200 ns after the last load and result beats of
+the workload and lasts 2,400 ns. Both clocks run and no port takes a
+transfer. The inputs that are not valid keep changing, as in the table
+below. This is the worst case that the interface allows, since such data
+still reaches the port buffers and input registers.
+
+=====================================  ==========================================
+input                                  in the idle window
+=====================================  ==========================================
+``cmd_valid``, ``ld_valid``            low
+``cmd_data``, ``ld_data``              a new random value in every ``clk`` cycle
+``res_ready``                          high
+``ahb_htrans``                         IDLE
+``ahb_hsel``, ``ahb_haddr``,           a new random value in every ``hclk`` cycle
+``ahb_hwrite``, ``ahb_hsize``,
+``ahb_hwdata``
+``ahb_hready``, ``rst_n``,             high
+``hresetn``
+``scan_en``, ``scan_in``               low
+=====================================  ==========================================
+
 Timing and power budgets
 ------------------------
 

@@ -23,3 +23,4 @@ core-11,dmma_core,final,88.0,0.0,0.8,0,0,3283.3,"37f10e9: sign-off FAIL, 23 pass
 core-12,dmma_core,final,124.3,0.0,-6.3,0,0,3185.0,"e0752ac with a38d047: sign-off 25 passed, OPEN on two ld_data hold misses (-6.3 ps at FF); DRC and LVS pass; IR 1.71%; insertion 624.2 ps, skew 94.7 ps at SS; flat hold -7.0 ps at FF; core idle share 38.6%"
 core-13a,dmma_core,final,115.3,0.0,5.1,0,not judged,3185.0,"0024d76: first ECO (25 clock stages out, 61 hold buffers); final-stage figures; sign-off groups pass but slack's stale hold row, drc stopped; insertion 597.8 ps (tile stages kept), skew 78.0 ps; flat timing passes"
 core-13b,dmma_core,final,112.1,0.0,6.4,0,0,3185.0,"8e9fbd1: SIGNOFF PASS (29); ECO took 26 group stages and 1 tile stage out, 60 hold buffers; insertion 584.8 ps, skew 81.2 ps at SS; flat timing passes (hold +5.3 ps func FF); views_vs_flat and core idle share 38.3% open"
+power-01,dmma_core,final,,,,,,,"99b2d1d on the tile-10 and core-13b databases: idle share of all standard cells of the core and its eight tile netlists 6.5% at SS (6.303 of 97.279 mW), 4.2% at TT; top alone 40.5% / 38.3%; tiles alone 4.2% / 2.0%; every replay passes, every pin annotated; 16 min with four jobs"

@@ -19,11 +19,10 @@ pins on the south edge.
 Both levels are routed to GDS and both are SIGNOFF PASS:
 `signoff run signoff/dmma_tile.toml` (tile-10, again in core-13b) with 26
 checks and `signoff run signoff/dmma_core.toml` (core-13b) with 29. The
-project's own checks still miss on two targets, listed in signoff/pending:
+project's own checks still miss on one target, listed in signoff/pending:
 the Liberty views against flat timing (up to 32.7 ps at the tile's ports,
-518.8 ps on the core's rst_n) and the core's idle power share (38.3%
-against 15%). The design as a whole is therefore not yet signed off
-against every target of the specification.
+518.8 ps on the core's rst_n). The design as a whole is therefore not yet
+signed off against every target of the specification.
 RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
 Implementation status): an RTL change from then on names its reason, a
 report, a review finding or a failing test, in its commit message.
@@ -46,7 +45,7 @@ report, a review finding or a failing test, in its commit message.
 | channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | core-12 | e0752ac |
 | west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF | core-12 | e0752ac |
 | SLVT share | 35% per block at most | tile 2.7%, core 0.4% | core-12 | e0752ac |
-| idle standard-cell power | 15% of full load at most | tile 2.0%; core 38.3% (its own standard cells) on the final netlists | core-13b | 8e9fbd1 |
+| idle standard-cell power | 15% of full load at most | core with its eight tiles 6.5% at SS (4.2% at TT), the top's own cells 40.5% at SS; tile alone 2.0% at TT, on the final netlists | power-01 | 99b2d1d |
 | static IR drop | tile 1%, core 2% | tile 0.18%; core 1.71% at a clock repeater | tile-10, core-13b | 8e9fbd1 |
 | DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-10, core-13b | 8e9fbd1 |
 | power on the workload | reported | tile 8.674 mW, core 157.8 mW at TT | tile-10, core-13b | 8e9fbd1 |
@@ -134,10 +133,13 @@ error while any of them fails; signoff/pending lists what is open.
   extracted wires. Insertion is 584.8 ps at SS against 595, with 10 ps to
   spare, and skew 81.2 ps. Hold repair takes about 7,700 buffers at the
   clock stage and 2,000 at the route stage, most on scan paths.
-- The clock distribution above the gates never stops, so the core's own
-  standard cells draw 38.3% of full load in idle. The idle measurement
-  plays back the tiles' RTL outputs instead of simulating the tiles, and
-  the bench keeps toggling the load and command data in idle.
+- The clock distribution above the gates never stops, so the top's own
+  standard cells draw 40.5% of their full load in idle at SS. The core as a
+  whole, tiles included, draws 6.5%, where the tiles' leakage is the largest
+  part (runs/power-01.rst). In the core's idle replay the tiles play back
+  their RTL outputs, and each tile netlist runs on its own with its recorded
+  ports. The bench keeps changing the command, load and AHB-Lite data in
+  idle, and the cells behind those ports draw 0.507 of the 6.303 mW at SS.
 - The Liberty views carry no OCV derate in their setup and hold arcs
   (write_timing_model ignores the derates) and keep the late clock to
   output only, so they are up to 32.7 ps more optimistic than flat timing
