@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/lib/checks.tcl
+source flow/lib/scan.tcl
 
 load_design 3_place
 set_dont_use $dont_use_placed
@@ -101,7 +102,7 @@ detailed_placement
 #  - Each clock gate drives a tree of its leaves; the port of clk or hclk drives a tree of its own
 #    leaves and clock gates. A node of these trees sits at the centre of the pins below it and
 #    drives two halves, or at most four pins at the bottom.
-# The gates and leaves are then brought to a common arrival by delay buffers below.
+# The gates and leaves are then brought to a common arrival by delay buffers, shared where they can.
 set clock_vt [vt_tag [lindex $vt_list 0]]
 set_wire_rc -clock -layer M5
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$clock_vt]
@@ -413,6 +414,18 @@ proc gated_sinks {net} {
   return $sinks
 }
 
+proc tree_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+        ![string match clk_group_delay_* [$inst getName]]} {
+      lappend children $inst
+    }
+  }
+  return $children
+}
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -487,6 +500,38 @@ foreach port {clk hclk} {
       [llength [lindex $group 1]] $arrival]
   }
   set first_delay $delay_count
+
+  # Delay that every group below a node of the tree needs goes ahead of that node, level by level
+  # from the port, and only the rest ahead of each group. Padding at the groups alone took 571
+  # buffers on core-13, and 386 this way (runs/core-14.rst).
+  set target [tcl::mathfunc::max {*}[lmap group $groups {group_arrival $group}]]
+  set nodes [tree_children [[$block findBTerm $port] getNet]]
+  for {set level 0} {[llength $nodes] && $level < 30} {incr level} {
+    set hoisted 0
+    foreach node $nodes {
+      set arrivals {}
+      foreach group [clock_groups [[$node findITerm Y] getNet]] {
+        set arrival [group_arrival $group]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+      }
+      if {![llength $arrivals]} {
+        continue
+      }
+      set stages [expr {int(($target - [tcl::mathfunc::max {*}$arrivals]) / 18.0)}]
+      if {$stages >= 1} {
+        pad_group [list [$node findITerm A] {} alone] $stages
+        incr hoisted $stages
+      }
+    }
+    if {$hoisted} {
+      estimate_parasitics -placement
+    }
+    utl::info FLW 944 "$port level $level: [llength $nodes] nodes, $hoisted delay stages ahead of them"
+    set nodes [concat {*}[lmap node $nodes {tree_children [[$node findITerm Y] getNet]}]]
+  }
+
   for {set round 0} {$round < 12} {incr round} {
     set arrivals [lmap group $groups {group_arrival $group}]
     set target [tcl::mathfunc::max {*}$arrivals]
@@ -601,10 +646,19 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -setup -corner ss > $build/reports/4_cts_clock.rpt
 
-# setup at SS, then hold at FF with scan_en free so that the shift paths are repaired too
+# The chains were stitched before the tree, and 3,146 of their shift paths crossed from one clock
+# leaf to another, with the uncommon clock path that hold repair then buffered (runs/core-14.rst).
+# Stitched again by leaf, they cross 759 times.
+stitch_by_leaf {32 33 34 35 36 37 38 39}
+global_connect
+estimate_parasitics -placement
+
+# Setup at SS, then hold at FF with scan_en free so that the shift paths are repaired too. From here
+# to the extracted core-13b, 99% of the endpoints under 30 ps of hold slack lost less than 9 ps and
+# half gained 5 ps or more, and the route and ECO stages repair hold again (runs/core-14.rst).
 repair_timing -setup -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 50 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement

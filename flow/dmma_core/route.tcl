@@ -28,8 +28,9 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-# 20 ps of margin, since extraction left hold misses of up to 21 ps at FF (runs/core-08.rst)
-repair_timing -hold -hold_margin 20 -verbose
+# The ECO stage repairs hold again on the extracted wires, so the margin here covers the usual
+# change only (runs/core-14.rst). Before that stage, 20 ps served for misses of up to 21 ps at FF.
+repair_timing -hold -hold_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
