@@ -516,7 +516,9 @@ tree of its own. The trees from the ``clk`` and ``hclk`` ports have their
 root at the port and each node at the middle of the two it drives, with
 BUFx12 repeaters on wires over 50 um. Every gate and leaf group is then
 padded with BUFx2 stages to the latest group's mean arrival at SS. The
-tiles' clock pins are fed from the port by a binary tree of their own,
+delay that every group below a tree node needs is placed ahead of that
+node, level by level from the port, and only the rest ahead of each group
+(runs/core-14.rst). The tiles' clock pins are fed from the port by a binary tree of their own,
 whose delay buffers bring the middle of the tile registers' latency (clock
 pin plus the internal latency of the SS view) to 24 ps before the middle of
 the core registers' range, the offset that routing added on core-12. After
@@ -524,4 +526,12 @@ routing, an ECO stage reads the extracted wires and takes whole BUFx2
 stages out of every padded group whose latest register comes after 585 ps
 at SS, and delay stages out of the tile branch while the tiles' earliest
 register stays within 90 ps of the core's latest; it then repairs hold and
-routes the changed nets again (runs/core-13.rst).
+routes the changed nets again (runs/core-13.rst). A chain is judged after
+the chains above it and loses only what each of its branches can lose. The
+stage extracts its routed result and repairs hold again until hold at FF
+holds 2 ps (runs/core-14.rst).
+
+The core's scan chains are stitched at global placement, before the clock
+tree. Once the tree is built, each chain is put in order of clock leaves
+between the steps of more than 60 um where it turns, so that most shift
+paths launch and capture on one leaf (runs/core-14.rst).
