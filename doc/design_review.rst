@@ -85,9 +85,9 @@ the five assertions fired). R7 now rests on the routed tile: sign-off reads
 +56.0 ps at SS (runs/core-13.rst). R9 is recorded in runs/tile-05.rst
 (``BQ_DEPTH`` 4). R10 was measured on a trial tree (runs/tile-07.rst, 2.2%)
 and again on the final tile netlist, 2.0% of full load (runs/core-09.rst), so
-no per-tile gate is added. The core with its eight tiles draws 6.5% of
-full load in idle at SS (runs/power-01.rst). Its top's own standard cells
-draw 40.5%, most of it in the clock distribution above the gates. The tile assertions are immediate assertions,
+no per-tile gate is added. The core with its eight tiles draws 6.3% of
+full load in idle at SS (core-14b, method in runs/power-01.rst). Its top's
+own standard cells draw 39.4%, most of it in the clock distribution above the gates. The tile assertions are immediate assertions,
 which Verilator evaluates in the bench runs too, and none fired there. They
 fired in the core's gate-level runs from a random start, before reset had
 reached the tiles (runs/core-08.rst); the bench now holds assertions until

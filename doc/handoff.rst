@@ -11,7 +11,8 @@ surroundings.
 
 Unless a figure names another run, the figures below are of run core-13b
 (commit 8e9fbd1) for the core and run tile-10 (commit 8cccfd4) for the
-tile, whose records are in runs/.
+tile, whose records are in runs/. The clock figures and the ECO stage are
+those of core-14b (commit 6def3c3), the current build of the core.
 
 Views
 -----
@@ -188,8 +189,8 @@ are built from the clock pins and are complete. No clock leaves the core.
 .. note::
 
    Insertion delay and skew from the clock pins, without OCV derates, from
-   flow/checks/clock_tree.tcl (runs/excerpts/core-13_clock_tree.txt and
-   runs/tile-10.rst). These figures will be updated from the final
+   flow/checks/clock_tree.tcl (runs/excerpts/core-14_clock_tree.txt for
+   the core, run core-14b, and runs/tile-10.rst). These figures will be updated from the final
    sign-off run.
 
 .. list-table::
@@ -204,26 +205,26 @@ are built from the clock pins and are complete. No clock leaves the core.
    * - ``dmma_core``
      - ``clk``
      - SS
-     - 503.6 ps
-     - 584.8 ps
-     - 81.2 ps
+     - 501.0 ps
+     - 581.5 ps
+     - 80.5 ps
    * - ``dmma_core``
      - ``clk``
      - TT
-     - 377.9 ps
-     - 436.1 ps
-     - 58.1 ps
+     - 375.9 ps
+     - 433.6 ps
+     - 57.7 ps
    * - ``dmma_core``
      - ``clk``
      - FF
-     - 306.1 ps
-     - 350.9 ps
-     - 44.7 ps
+     - 304.4 ps
+     - 349.4 ps
+     - 45.1 ps
    * - ``dmma_core``
      - ``hclk``
      - SS
-     - 120.3 ps
-     - 133.0 ps
+     - 120.4 ps
+     - 133.1 ps
      - 12.7 ps
    * - ``dmma_tile``
      - ``clk``
@@ -428,17 +429,24 @@ on the routed database 5_route.odb as follows.
 #. Repair slew and capacitance, then hold with 8 ps of margin, with
    ``scan_en`` left free so that shift paths are repaired too. The tile
    views' hold checks are taken 12% larger here, as at the clock and route
-   stages, because the views are optimistic.
+   stages, because the views are optimistic. A delay chain that serves
+   several groups loses only what each of its branches can lose, and the
+   chains below it the rest.
 #. Lock every unchanged cell, legalize the new and resized ones, and
    remove the wires of the nets they touch.
 #. Route those nets again by incremental global route and detailed route.
    A pin that loses its access point gets its net routed again. After five
    such rounds, or when the router names no pin, every signal wire is
    removed and the design is routed again from its guides.
+#. Extract the routed result again in a session of its own and, while hold
+   at FF is under 2 ps on it, repeat the repair and route, at most three
+   more times.
 #. Save 5_eco.odb, from which ``make final`` builds the final views.
 
-On core-13b the stage took out 26 group stages and one tile stage, added 60
-hold buffers, routed 68 nets again and ended with no router violation.
+On core-14b the stage took out 17 delay stages, added 304 hold buffers and
+routed 619 nets again in its first round. The extraction then read hold at
+FF 7.7 ps short, and a second round added 42 buffers and routed 112 nets
+again; the third extraction read +2.4 ps. No router violation remained.
 
 The tile has no ECO stage. The repository holds no ECO beyond this stage.
 A later change would follow the same pattern: the RTL and scripts of the

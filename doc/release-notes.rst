@@ -3,12 +3,12 @@ Bisoke-DMMA 1.0 release notes
 
 Bisoke-DMMA 1.0 is the FP64 matrix-multiply core ``dmma_core`` for ASAP7 at
 800 MHz, with its hard partition ``dmma_tile``, routed to GDS at both
-levels. It is built from the routed databases of run tile-10 (commit
-8cccfd4) for the tile and run core-13b (commit 8e9fbd1) for the core. Both
-levels are SIGNOFF PASS, with 26 checks on the tile and 29 on the core.
-Two targets of the specification are still missed, the core's idle power
-and the match of the Liberty views to flat timing, so the design is not
-signed off against every target of the specification.
+levels. These notes are the draft for 1.0: ``signoff run --release`` has
+not been run, and one target of the specification is still missed, the
+match of the Liberty views to flat timing. The current build is run
+tile-10 (commit 8cccfd4) for the tile and run core-14b (commit 6def3c3)
+for the core, both SIGNOFF PASS. Figures without a run name below are of
+core-13b (commit 8e9fbd1), the build before core-14b.
 
 Contents
 --------
@@ -151,12 +151,12 @@ means both levels timed with their netlists and SPEF (flow/sta/flat.tcl).
      - core-13b
    * - insertion delay
      - 350 ps in a tile, 595 ps from the core clock pin
-     - 302.9 ps, 584.8 ps
-     - tile-10, core-13b
+     - 302.9 ps, 581.5 ps
+     - tile-10, core-14b
    * - skew
      - 80 ps in a tile, 100 ps across the core
-     - 45.9 ps, 81.2 ps
-     - tile-10, core-13b
+     - 45.9 ps, 80.5 ps
+     - tile-10, core-14b
    * - clock slew
      - 60 ps at TT (sign-off limit)
      - tile 47.0 ps, core 40.2 ps
@@ -167,8 +167,9 @@ means both levels timed with their netlists and SPEF (flow/sta/flat.tcl).
      - core-12, core-13b
    * - idle power
      - 15% of full load at most
-     - tile 2.0%; core's own standard cells **38.3%, missed**
-     - core-13b
+     - core with its eight tiles 6.3% at SS (4.0% at TT); the top's own
+       cells 39.4% at SS; tile alone 2.0% at TT
+     - core-14b
    * - static IR drop
      - 3% per rail with 6 mW per SRAM, shared as 1% in the tile and 2% in
        the core
@@ -181,9 +182,8 @@ means both levels timed with their netlists and SPEF (flow/sta/flat.tcl).
      - core-13b
    * - Liberty views against flat timing
      - within 10 ps at SS, TT and FF
-     - **missed**: tile up to 32.7 ps, core up to 49.5 ps on its data
-       ports and 518.8 ps on ``rst_n``
-     - core-13b
+     - **missed**: tile up to 32.7 ps, core up to 534.2 ps on ``rst_n``
+     - core-14b
    * - DRC, LVS, routing
      - clean
      - 0 DRC and 0 router violations on both levels, LVS passes
@@ -199,9 +199,8 @@ means both levels timed with their netlists and SPEF (flow/sta/flat.tcl).
      - core-12, core-13b
    * - die area (locked goals)
      - tile 7,850 to 8,150 um2, core at most 113,000 um2
-     - 7,981.1 um2 and 112,243 um2; no sign-off run has judged these
-       goals yet
-     - tile-10, core-13b
+     - 7,981.1 um2 and 112,243 um2; both goals pass
+     - tile-10, core-14b
    * - power on the workload
      - reported
      - core 157.8 mW at TT, of which about 83 mW is the SRAMs' estimate;
@@ -221,11 +220,10 @@ Known weaknesses
 
 * The core's clock trees are built by bisection and padded to a common
   arrival on placement parasitics, and the ECO stage takes stages out of
-  groups that come late on the extracted wires. Insertion delay has 10 ps
-  left against its limit.
-* Hold repair adds about 7,700 buffers to the core at the clock stage and
-  3,767 to the tile, most of them on scan paths. Hold slack is 6.4 ps at FF
-  on the core and 5.3 ps in flat timing.
+  groups that come late on the extracted wires. Insertion delay has 13.5 ps
+  left against its limit (core-14b).
+* Hold repair leaves 3,622 buffers in the core (core-14b) and 3,767 in the
+  tile, the tile's mostly on scan paths. Flat hold at func FF is 1.7 ps.
 * The Liberty views carry no OCV derate and keep the late clock to output
   only. The core's hold repair takes the tile views' hold checks 12%
   larger to make up for it.
@@ -265,11 +263,6 @@ Open items
      - The views differ from flat timing by up to 32.7 ps on the tile and
        518.8 ps on the core's ``rst_n``, against 10 ps.
        ``write_timing_model`` writes no derate into the views.
-   * - ``idle_power_dmma_core``
-     - 38.3% against 15%. The clock tree draws 1.830 of the 2.786 mW in
-       idle, because the distribution above the clock gates never stops.
-   * - die-area goals
-     - Locked after core-13b; no sign-off run has judged them.
    * - hand-off from a clean checkout
      - ``make handoff`` has run only on the existing build of tile-10 and
        core-13b.

@@ -24,3 +24,5 @@ core-12,dmma_core,final,124.3,0.0,-6.3,0,0,3185.0,"e0752ac with a38d047: sign-of
 core-13a,dmma_core,final,115.3,0.0,5.1,0,not judged,3185.0,"0024d76: first ECO (25 clock stages out, 61 hold buffers); final-stage figures; sign-off groups pass but slack's stale hold row, drc stopped; insertion 597.8 ps (tile stages kept), skew 78.0 ps; flat timing passes"
 core-13b,dmma_core,final,112.1,0.0,6.4,0,0,3185.0,"8e9fbd1: SIGNOFF PASS (29); ECO took 26 group stages and 1 tile stage out, 60 hold buffers; insertion 584.8 ps, skew 81.2 ps at SS; flat timing passes (hold +5.3 ps func FF); views_vs_flat and core idle share 38.3% open"
 power-01,dmma_core,final,,,,,,,"99b2d1d on the tile-10 and core-13b databases: idle share of all standard cells of the core and its eight tile netlists 6.5% at SS (6.303 of 97.279 mW), 4.2% at TT; top alone 40.5% / 38.3%; tiles alone 4.2% / 2.0%; every replay passes, every pin annotated; 16 min with four jobs"
+core-14a,dmma_core,final,112.9,0.0,4.6,0,not run,2722.4,"d53431d: clock stage with chains stitched again by leaf (759 crossings) and shared padding (386 delay buffers), hold margins 5/10 ps; 2,663 + 613 hold buffers; first ECO left hold -7.7 ps at FF on the extracted result, ECO rounds added, then 2.4 ps; partial sign-off (drc, mutants, bench left out) passes every group run; flat func FF hold +1.7 ps"
+core-14b,dmma_core,final,112.9,0.0,4.6,0,0,2722.4,"6def3c3 (make signoff, tile-10): SIGNOFF PASS (29), tile PASS (27), die-area goals pass; 3,622 hold buffers (9,735 on core-13b); insertion 581.5 ps, skew 80.5 ps at SS; flat timing passes (hold +1.7 ps func FF); idle share 6.3% at SS; 19 of 20 own checks pass, views_vs_flat open"

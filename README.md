@@ -13,7 +13,7 @@ gather and an AHB-Lite slave. A step takes 256 cycles, back to back.
 `dmma_tile` routed (run tile-10), 51.4 x 155.3 um, with its A and
 drain pins on the west and east edges and its feeder, clock, reset and scan
 pins on the south edge. The core's picture is runs/dmma_core_final.png
-(run core-13b). In both, flow/layout_image.py draws scan flops blue, clock
+(run core-14b). In both, flow/layout_image.py draws scan flops blue, clock
 gates red, buffers and inverters (hold buffers included) orange, other
 logic grey, the routed clock nets pink and the pins green, and leaves out
 fill, decap and tap cells. The core's tiles are blue-grey boxes and its
@@ -22,13 +22,14 @@ version of the script (runs/tile-02.rst).
 
 ## Status
 
-Both levels are routed to GDS and both are SIGNOFF PASS:
-`signoff run signoff/dmma_tile.toml` (tile-10, again in core-13b) with 26
-checks and `signoff run signoff/dmma_core.toml` (core-13b) with 29. The
-project's own checks still miss on one target, listed in signoff/pending:
-the Liberty views against flat timing (up to 32.7 ps at the tile's ports,
-518.8 ps on the core's rst_n). The design as a whole is therefore not yet
-signed off against every target of the specification.
+Both levels are routed to GDS and both are SIGNOFF PASS in one `make
+signoff` at commit 6def3c3 (core-14b): `signoff run signoff/dmma_tile.toml`
+on the tile-10 databases with 27 checks and `signoff run
+signoff/dmma_core.toml` with 29, both die-area goals included. Of the
+project's own checks in the same run, 19 pass and one misses, listed in
+signoff/pending: the Liberty views against flat timing (up to 32.7 ps at
+the tile's ports, 534.2 ps on the core's rst_n). The design as a whole is
+therefore not yet signed off against every target of the specification.
 RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
 Implementation status): an RTL change from then on names its reason, a
 report, a review finding or a failing test, in its commit message.
@@ -41,21 +42,21 @@ report, a review finding or a failing test, in its commit message.
 | coverage, all runs | 90% of lines and branches | tile 100% / 95.3%, core 100% / 98.5% | tile-10, core-12 | e0752ac |
 | mutants, all modules / control | 85% / 70% | tile 30 of 30 / 17 of 20, core 29 of 30 / 18 of 20 | tile-10, core-12 | e0752ac |
 | tile size | 26,000 cells planned | 34,688 synthesized, 36,617 final without fill | tile-10 | 8cccfd4 |
-| core size | 14,000 cells planned | 11,539 synthesized, 24,155 final with the trees and hold buffers, without fill and taps | core-12 | e0752ac |
-| setup slack at SS | not negative | tile +56.0 ps; core +112.1 ps with the tile views, +56.0 ps flat | tile-10, core-13b | 8e9fbd1 |
-| hold slack | not negative | tile +7.3 ps; core +6.4 ps at FF, +17.0 ps at TT, +28.0 ps at SS; flat +5.3 ps at func FF | tile-10, core-13b | 8e9fbd1 |
+| core size | 14,000 cells planned | 11,539 synthesized, 17,832 final with the trees and hold buffers, without fill and taps | core-14b | 6def3c3 |
+| setup slack at SS | not negative | tile +56.0 ps; core +112.9 ps with the tile views, +56.0 ps flat | tile-10, core-14b | 6def3c3 |
+| hold slack | not negative | tile +7.3 ps; core +4.6 ps at FF, +14.7 ps at TT, +24.7 ps at SS; flat +1.7 ps at func FF | tile-10, core-14b | 6def3c3 |
 | tile insertion and skew | 350 ps (plan 300), 80 ps (plan 60) at SS | 302.9 ps, 45.9 ps | tile-10 | 8cccfd4 |
-| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 584.8 ps, 81.2 ps at SS (58.1 ps at TT, 44.7 ps at FF); tile pins within 12.4 ps | core-13b | 8e9fbd1 |
-| clock slew | 60 ps at TT (sign-off) | tile passes; core 40.2 ps | tile-10, core-13b | 8e9fbd1 |
+| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 581.5 ps, 80.5 ps at SS (57.7 ps at TT, 45.1 ps at FF) | core-14b | 6def3c3 |
+| clock slew | 60 ps at TT (sign-off) | tile passes; core 40.7 ps | tile-10, core-14b | 6def3c3 |
 | tile utilization and aspect | 58%, 3:1 | 58.6% at floorplan, 61.9% final, 51.408 x 155.250 um | tile-10 | 8cccfd4 |
 | channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | core-12 | e0752ac |
 | west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF | core-12 | e0752ac |
 | SLVT share | 35% per block at most | tile 2.7%, core 0.4% | core-12 | e0752ac |
-| idle standard-cell power | 15% of full load at most | core with its eight tiles 6.5% at SS (4.2% at TT), the top's own cells 40.5% at SS; tile alone 2.0% at TT, on the final netlists | power-01 | 99b2d1d |
-| static IR drop | tile 1%, core 2% | tile 0.18%; core 1.71% at a clock repeater | tile-10, core-13b | 8e9fbd1 |
-| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-10, core-13b | 8e9fbd1 |
-| power on the workload | reported | tile 8.674 mW, core 157.8 mW at TT | tile-10, core-13b | 8e9fbd1 |
-| Liberty views against flat timing | within 10 ps | tile up to 32.7 ps at SS, core up to 518.8 ps (rst_n) | core-13b | 8e9fbd1 |
+| idle standard-cell power | 15% of full load at most | core with its eight tiles 6.3% at SS (4.0% at TT), the top's own cells 39.4% at SS; tile alone 2.0% at TT, on the final netlists | core-14b | 6def3c3 |
+| static IR drop | tile 1%, core 2% | tile 0.18%; core 1.75% (VDD, at a repair buffer), 1.54% (VSS) | tile-10, core-14b | 6def3c3 |
+| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-10, core-14b | 6def3c3 |
+| power on the workload | reported | tile 8.674 mW, core 157.3 mW at TT | tile-10, core-14b | 6def3c3 |
+| Liberty views against flat timing | within 10 ps | tile up to 32.7 ps at SS, core up to 534.2 ps (rst_n) | core-14b | 6def3c3 |
 | scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 608 or 609 and 1 x 113; 4 and 40 chains pass on the final netlists | core-12 | e0752ac |
 | four-state reset | no X after reset | passes (5 of 5) | core-12 | e0752ac |
 
@@ -133,29 +134,34 @@ error while any of them fails; signoff/pending lists what is open.
 
 ## Known weaknesses
 
-- The core's clock trees are built by bisection in the flow script with
+- The core's clock trees are built by bisection in the flow script, with
   padding to a common arrival on placement parasitics, not as the planned
-  trunk. Routing makes the long repeated branches up to 68 ps faster than
-  that estimate, and no single layer's RC fits every branch, so the ECO
-  stage takes whole padding stages out of the groups that come late on the
-  extracted wires. Insertion is 584.8 ps at SS against 595, with 10 ps to
-  spare, and skew 81.2 ps. Hold repair takes about 7,700 buffers at the
-  clock stage and 2,000 at the route stage, most on scan paths.
+  trunk. The delay that all groups below a tree node need sits ahead of
+  that node, and the ECO stage takes whole stages out of chains whose
+  registers come late on the extracted wires. Insertion is 581.5 ps at SS
+  against 595 and the plan's 520, since the core's registers are padded to
+  meet the tiles' registers, 205 to 262 ps behind their clock pins
+  (runs/core-14.rst).
+- Hold repair puts 2,663 buffers into the core at the clock stage, 613 at
+  the route stage and 346 in the ECO stage, 3,622 in all, most of them on
+  the input and SRAM hold requirements (runs/core-14.rst). Flat hold at
+  func FF is 1.7 ps.
 - The clock distribution above the gates never stops, so the top's own
-  standard cells draw 40.5% of their full load in idle at SS. The core as a
-  whole, tiles included, draws 6.5%, where the tiles' leakage is the largest
-  part (runs/power-01.rst). In the core's idle replay the tiles play back
-  their RTL outputs, and each tile netlist runs on its own with its recorded
+  standard cells draw 39.4% of their full load in idle at SS. The core as a
+  whole, tiles included, draws 6.3%, where the tiles' leakage is the largest
+  part (core-14b; the parts in runs/power-01.rst). In the core's idle
+  replay the tiles play back their RTL outputs, and each tile netlist runs on its own with its recorded
   ports. The bench keeps changing the command, load and AHB-Lite data in
-  idle, and the cells behind those ports draw 0.507 of the 6.303 mW at SS.
+  idle, and the cells behind those ports drew 0.507 of the 6.303 mW at SS
+  on power-01.
 - The Liberty views carry no OCV derate in their setup and hold arcs
   (write_timing_model ignores the derates) and keep the late clock to
   output only, so they are up to 32.7 ps more optimistic than flat timing
   at the tile's ports. The core's hold repair takes the tile views' hold
-  constraints 12% larger to make up for it; flat timing passes with 5.3 ps
-  of hold at FF.
-- The core's static drop is 1.71% against 2% (core-13b), with the worst
-  point at a clock repeater.
+  constraints 12% larger to make up for it; flat timing passes with 1.7 ps
+  of hold at FF (core-14b).
+- The core's static drop is 1.75% against 2% (core-14b), with the worst
+  point at a repair buffer in the west block.
 - Leaf clock nets route on the signal layers: the global router applies
   the M4 to M7 clock range only to clock nets that drive no register.
 - Mutants that no test catches: the core's compute queue counter bit 2
