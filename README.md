@@ -50,7 +50,7 @@ report, a review finding or a failing test, in its commit message.
 | clock slew | 60 ps at TT (sign-off) | tile passes; core 40.7 ps | tile-10, core-14b | 6def3c3 |
 | tile utilization and aspect | 58%, 3:1 | 58.6% at floorplan, 61.9% final, 51.408 x 155.250 um | tile-10 | 8cccfd4 |
 | channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | core-12 | e0752ac |
-| west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF | core-12 | e0752ac |
+| west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF; the check fails on copies with one east pin moved by one track or to M5 (tests/cases/pin_pairing_faults.sh, runs/excerpts/pin_pairing_faults.txt) | core-14b | 6def3c3 |
 | SLVT share | 35% per block at most | tile 2.7%, core 0.4% | core-12 | e0752ac |
 | idle standard-cell power | 15% of full load at most | core with its eight tiles 6.3% at SS (4.0% at TT), the top's own cells 39.4% at SS; tile alone 2.0% at TT, on the final netlists | core-14b | 6def3c3 |
 | static IR drop | tile 1%, core 2% | tile 0.18%; core 1.75% (VDD, at a repair buffer), 1.54% (VSS) | tile-10, core-14b | 6def3c3 |
