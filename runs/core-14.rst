@@ -191,3 +191,7 @@ What was not checked
 * The tile views still carry no derates and the core's hold repair still takes their hold
   constraints 12% larger; views against flat timing still fails (see the README).
 * Flat hold at func FF is 1.7 ps, less than the 5.3 ps of core-13b.
+* The flat ``shift`` figures above are nearly empty. With scan_en held at 1, OpenSTA passes no
+  clock edge through the clock gates, so about 25,200 of the core's 25,700 register clock pins
+  (tiles included) have no clock in flow/sta/flat.tcl's shift runs. Whether the sign-off tool's
+  own shift runs are affected was not checked.

@@ -160,6 +160,11 @@ error while any of them fails; signoff/pending lists what is open.
   at the tile's ports. The core's hold repair takes the tile views' hold
   constraints 12% larger to make up for it; flat timing passes with 1.7 ps
   of hold at FF (core-14b).
+- Flat timing in `shift` (flow/sta/flat.tcl) holds scan_en at 1 by case
+  analysis, and OpenSTA then passes no clock edge through the clock gates,
+  so most registers of both levels have no clock there and the shift
+  figures cover only the ungated registers. The clock tree check holds the
+  scan flops' SE pins instead; flat.tcl does not yet.
 - The core's static drop is 1.75% against 2% (core-14b), with the worst
   point at a repair buffer in the west block.
 - Leaf clock nets route on the signal layers: the global router applies
