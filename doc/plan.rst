@@ -531,7 +531,7 @@ the chains above it and loses only what each of its branches can lose. The
 stage extracts its routed result and repairs hold again until hold at FF
 holds 2 ps (runs/core-14.rst).
 
-The core's scan chains are stitched at global placement, before the clock
-tree. Once the tree is built, each chain is put in order of clock leaves
+The scan chains of both levels are stitched at global placement, before the
+clock tree. Once the tree is built, each chain is put in order of clock leaves
 between the steps of more than 60 um where it turns, so that most shift
 paths launch and capture on one leaf (runs/core-14.rst).

@@ -219,3 +219,164 @@ proc stitch_scan_chains {clock chains {method serpentine}} {
   }
   utl::info FLW 911 "$total $clock flops on chains [join $chains {, }], lengths [join [lsort -unique $lengths] { and }]"
 }
+
+# The scan input of the next flop, behind the buffers that placement put on a net; returns the
+# flop, or the buffer that drives the port for the end of a chain
+proc next_in_chain {net port_net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[string match BUF* $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output eq $port_net} {
+            return $inst
+          }
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# flops of a chain in shift order, the net ahead of the first, and the buffer that drives scan_out
+proc chain_members {chain} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  set source ""
+  while {[llength $members] < 100000} {
+    set next [next_in_chain $net $port_net]
+    if {$next eq ""} {
+      utl::error FLW 915 "scan chain $chain breaks after [llength $members] flops"
+    }
+    if {![string match SDFH* [[$next getMaster] getName]]} {
+      return [list $source $members [$next findITerm A]]
+    }
+    if {![llength $members]} {
+      set source [[$next findITerm SI] getNet]
+    }
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+  }
+  utl::error FLW 918 "scan chain $chain does not end"
+}
+
+# Once the tree is built, each chain is stitched again in the same sequence of clock leaves, and
+# within a leaf in its old order, so that a shift path crosses a leaf only where the chain leaves it.
+# A shift path between two leaves carries their uncommon clock path, which hold repair then buffers.
+proc stitch_by_leaf {chains} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set crossings_before 0
+  set crossings_after 0
+  foreach chain $chains {
+    lassign [chain_members $chain] source members end_buffer
+    # Steps over 60 um, where a chain turns or crosses a macro, stay as they are: the chain is
+    # ordered by leaf between them, each stretch keeping its first and last flop.
+    set stretches {}
+    set stretch {}
+    set previous ""
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      if {$previous ne ""} {
+        lassign $previous previous_x previous_y
+        if {abs($x - $previous_x) + abs($y - $previous_y) > 60 * $dbu} {
+          lappend stretches $stretch
+          set stretch {}
+        }
+      }
+      lappend stretch $flop
+      set previous [list $x $y]
+    }
+    lappend stretches $stretch
+    set order {}
+    set previous ""
+    foreach stretch $stretches {
+      set leaves {}
+      foreach flop [lrange $stretch 0 end-1] {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        dict lappend leaves $leaf $flop
+      }
+      lappend order {*}[concat {*}[dict values $leaves]] [lindex $stretch end]
+      foreach flop $stretch {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr crossings_before
+        }
+        set previous $leaf
+      }
+    }
+
+    # a synchronizer flop never ends a chain
+    set position [expr {[llength $order] - 1}]
+    while {$position >= 0 && [synchronizer_flop [lindex $order $position]]} {
+      incr position -1
+    }
+    if {$position < 0} {
+      utl::error FLW 916 "scan chain $chain holds synchronizer flops only"
+    }
+    set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
+
+    # a flop that keeps its predecessor keeps its scan input net and the buffers on it
+    set predecessor {}
+    set before ""
+    foreach flop $members {
+      dict set predecessor $flop $before
+      set before $flop
+    }
+    set before ""
+    foreach flop $order {
+      if {[dict get $predecessor $flop] ne $before} {
+        set input [$flop findITerm SI]
+        $input disconnect
+        $input connect [expr {$before eq "" ? $source : [[$before findITerm QN] getNet]}]
+      }
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {$before ne "" && $leaf ne [[[$before findITerm CLK] getNet] getName]} {
+        incr crossings_after
+      }
+      set before $flop
+    }
+    if {$before ne [lindex $members end]} {
+      $end_buffer disconnect
+      $end_buffer connect [[$before findITerm QN] getNet]
+    }
+  }
+
+  # buffers that drove a scan input alone are left without a load
+  set removed 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![llength [$output getBTerms]] && [llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr found
+      }
+    }
+    incr removed $found
+    if {!$found} {
+      break
+    }
+  }
+  utl::info FLW 917 "chains [join $chains {, }] stitched by clock leaf: $crossings_before leaf crossings before, $crossings_after after, $removed buffers without a load removed"
+}
