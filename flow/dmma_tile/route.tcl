@@ -20,10 +20,14 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# near the target, hold slack fell by up to 7.3 ps from global-route parasitics to the extracted layout
 repair_timing -setup -repair_tns 100 -verbose
+set hold_cells {HB*xp67_ASAP7_75t_*}
+unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
