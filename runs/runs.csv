@@ -24,3 +24,4 @@ core-12,dmma_core,final,124.3,0.0,-6.3,0,0,3185.0,"e0752ac with a38d047: sign-of
 core-13a,dmma_core,final,115.3,0.0,5.1,0,not judged,3185.0,"0024d76: first ECO (25 clock stages out, 61 hold buffers); final-stage figures; sign-off groups pass but slack's stale hold row, drc stopped; insertion 597.8 ps (tile stages kept), skew 78.0 ps; flat timing passes"
 core-13b,dmma_core,final,112.1,0.0,6.4,0,0,3185.0,"8e9fbd1: SIGNOFF PASS (29); ECO took 26 group stages and 1 tile stage out, 60 hold buffers; insertion 584.8 ps, skew 81.2 ps at SS; flat timing passes (hold +5.3 ps func FF); views_vs_flat and core idle share 38.3% open"
 power-01,dmma_core,final,,,,,,,"99b2d1d on the tile-10 and core-13b databases: idle share of all standard cells of the core and its eight tile netlists 6.5% at SS (6.303 of 97.279 mW), 4.2% at TT; top alone 40.5% / 38.3%; tiles alone 4.2% / 2.0%; every replay passes, every pin annotated; 16 min with four jobs"
+tile-11,dmma_tile,final,68.0,0.0,6.0,0,0,4392.4,"8ec719d: SIGNOFF PASS (26); chains stitched again by clock leaf (2,074 to 411 leaf crossings), hold margins 8 ps with the HB cells: 437 HB4xp67 instead of 3,767 BUFx2, 58.81% final; registers over 40 um from their leaf on copies of its buffer after a first run failed clock slew at TT (61.3 ps); detailed route 31 min"
