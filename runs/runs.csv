@@ -26,3 +26,4 @@ core-13b,dmma_core,final,112.1,0.0,6.4,0,0,3185.0,"8e9fbd1: SIGNOFF PASS (29); E
 power-01,dmma_core,final,,,,,,,"99b2d1d on the tile-10 and core-13b databases: idle share of all standard cells of the core and its eight tile netlists 6.5% at SS (6.303 of 97.279 mW), 4.2% at TT; top alone 40.5% / 38.3%; tiles alone 4.2% / 2.0%; every replay passes, every pin annotated; 16 min with four jobs"
 core-14a,dmma_core,final,112.9,0.0,4.6,0,not run,2722.4,"d53431d: clock stage with chains stitched again by leaf (759 crossings) and shared padding (386 delay buffers), hold margins 5/10 ps; 2,663 + 613 hold buffers; first ECO left hold -7.7 ps at FF on the extracted result, ECO rounds added, then 2.4 ps; partial sign-off (drc, mutants, bench left out) passes every group run; flat func FF hold +1.7 ps"
 core-14b,dmma_core,final,112.9,0.0,4.6,0,0,2722.4,"6def3c3 (make signoff, tile-10): SIGNOFF PASS (29), tile PASS (27), die-area goals pass; 3,622 hold buffers (9,735 on core-13b); insertion 581.5 ps, skew 80.5 ps at SS; flat timing passes (hold +1.7 ps func FF); idle share 6.3% at SS; 19 of 20 own checks pass, views_vs_flat open"
+tile-11,dmma_tile,final,68.0,0.0,6.0,0,0,4392.4,"8ec719d: SIGNOFF PASS (26); chains stitched again by clock leaf (2,074 to 411 leaf crossings), hold margins 8 ps with the HB cells: 437 HB4xp67 instead of 3,767 BUFx2, 58.81% final; registers over 40 um from their leaf on copies of its buffer after a first run failed clock slew at TT (61.3 ps); detailed route 31 min"
