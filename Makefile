@@ -117,13 +117,16 @@ $(build)/6_final.gds: $(build)/6_final.odb $(partition_gds) flow/gds/trim_short_
 	mv $(build)/6_final_new.gds $@
 	$(PYTHON_EXE) flow/layout_image.py $(build)/6_final.def $(build)/6_final.png
 
-# abstract and one timing model a corner, each in a session of its own
+# abstract and one timing model a corner, each mode of a corner in a session of its own, shift first
 $(build)/views.hash: $(build)/$(VIEW_STAGE).odb flow/views.tcl $(partition_views) $(setup) $(library) $(constraints) FORCE
 	$(call hash,$(openroad_version) $(VIEW_STAGE))
 $(build)/views/$(BLOCK).lef: $(build)/views.hash
-	for view in SS TT FF lef; do \
-	  VIEW=$$view $(openroad) -log $(build)/logs/views_$$view.log flow/views.tcl > /dev/null; \
+	for view in SS TT FF; do \
+	  for mode in shift func; do \
+	    VIEW=$$view MODE=$$mode $(openroad) -log $(build)/logs/views_$${view}_$$mode.log flow/views.tcl > /dev/null; \
+	  done; \
 	done
+	VIEW=lef $(openroad) -log $(build)/logs/views_lef.log flow/views.tcl > /dev/null
 	ls -l $(build)/views
 
 # views and layout of a hardened block that the top reads, made when missing

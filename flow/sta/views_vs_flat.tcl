@@ -1,20 +1,21 @@
 source flow/sta/load.tcl
 
-foreach name {BLOCK CORNER SIDE OUT} {
+foreach name {BLOCK MODE CORNER SIDE OUT} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
 }
 set block $::env(BLOCK)
+set mode $::env(MODE)
 set corner [string toupper $::env(CORNER)]
 set side $::env(SIDE)
 set out $::env(OUT)
 set tolerance [setting TOLERANCE 10]
-if {$block ni {dmma_tile dmma_core} || $corner ni {SS TT FF} || $side ni {view flat}} {
-  fail "BLOCK is dmma_tile or dmma_core, CORNER SS, TT or FF, SIDE view or flat"
+if {$block ni {dmma_tile dmma_core} || $mode ni {func shift} || $corner ni {SS TT FF} || $side ni {view flat}} {
+  fail "BLOCK is dmma_tile or dmma_core, MODE func or shift, CORNER SS, TT or FF, SIDE view or flat"
 }
 file mkdir $out
-set name $out/${block}_$corner
+set name $out/${block}_${mode}_$corner
 set view [setting [expr {$block eq "dmma_core" ? "CORE_VIEWS" : "TILE_VIEWS"}] build/$block/views]/${block}_$corner.lib
 read_kit $corner
 
@@ -65,14 +66,24 @@ if {$side eq "view"} {
 
 # constraints as the views are written with: no port driver, propagated clocks from the SPEF, no source latency
 set ::port_driver none
-read_checked_sdc constraints/$block.func.sdc
+read_checked_sdc constraints/$block.$mode.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# the view carries its corner's derates in every arc, so its cell is not derated again
+if {$side eq "view"} {
+  foreach type {cell_delay cell_check} {
+    set_timing_derate -$type -early 1.0 $cell
+    set_timing_derate -$type -late 1.0 $cell
+  }
+}
+
 # The slack at each port, and in the wrapper the figure of the worst path too: for an input the setup
 # and hold constraint against the clock pin, for an output the clock-to-output delay (clock edges at 0).
-# A path from or to a port shares no clock path with its other end, so the port slack carries no
-# reconvergence credit and equals the slack of the worst path.
+# An input bounded by set_max_delay -ignore_clock_latency (rst_n) has no clock in its bound, so its
+# figure is its path delay plus the library setup. A path from or to a port shares no clock path with
+# its other end, so the port slack carries no reconvergence credit and equals the slack of the worst
+# path.
 set lines {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set direction [get_property $port direction]
@@ -84,14 +95,20 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   foreach {delay quantity} [dict get {input {max setup min hold} output {max max min min}} $direction] {
     set slack [get_property $port slack_$delay]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
-      lappend lines [list [get_full_name $port] $quantity - -]
+      lappend lines [list [get_full_name $port] $quantity - - -]
       continue
     }
     set figure -
+    set kind -
     if {$side eq "view"} {
       set path_end [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port -path_delay $delay]
+      if {$path_end ne "" && [$path_end is_path_delay]} {
+        set kind bound
+      }
       if {$path_end eq ""} {
         set slack -
+      } elseif {$direction eq "input" && $kind eq "bound"} {
+        set figure [sta::time_sta_ui [$path_end margin]]
       } elseif {$direction eq "input"} {
         set margin [sta::time_sta_ui [$path_end margin]]
         set latency [sta::time_sta_ui [$path_end target_clk_delay]]
@@ -100,7 +117,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
         set figure [sta::time_sta_ui [$path_end data_arrival_time]]
       }
     }
-    lappend lines [list [get_full_name $port] $quantity $figure $slack]
+    lappend lines [list [get_full_name $port] $quantity $figure $slack $kind]
   }
 }
 set file [open $name.$side w]
@@ -118,15 +135,52 @@ set view_lines [split [string trim [read $file]] \n]
 close $file
 set views {}
 foreach line $view_lines {
-  dict set views [lrange $line 0 1] [lrange $line 2 3]
+  dict set views [lrange $line 0 1] [lrange $line 2 4]
 }
 set flats {}
 foreach line $lines {
   dict set flats [lrange $line 0 1] [lindex $line 3]
 }
 
+# Why a port is timed on neither side, from the netlist and the constraints; a port left untimed
+# for no reason found here fails the check.
+proc untimed_reason {port quantity} {
+  set object [get_ports $port]
+  if {[sta::pin_case_logic_value [sta::get_port_pin $object]] in {0 1}} {
+    return "held constant by case analysis"
+  }
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $object]] in {0 1}} {
+    return "driven by a tie cell"
+  }
+  if {$quantity in {setup hold}} {
+    if {![llength [get_fanout -from $object -flat -endpoints_only]]} {
+      return "reaches no register or output"
+    }
+    set setup [find_timing_paths -from $object -path_delay max]
+    if {$quantity eq "hold" && $setup ne "" && [$setup is_path_delay]} {
+      return "bounded by set_max_delay, which has no hold side"
+    }
+  } elseif {![llength [get_fanin -to $object -flat -startpoints_only]]} {
+    return "reached from no register or input"
+  }
+  return ""
+}
+
+# registers that the constraints leave without a clock, whose paths neither side times
+set unclocked 0
+set registers [all_registers -clock_pins]
+foreach pin $registers {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    incr unclocked
+  }
+}
+
 set rows {}
 set failures {}
+if {$unclocked} {
+  lappend failures "$unclocked of [llength $registers] register clock pins have no clock in $mode"
+}
 set compared 0
 set worst 0.0
 foreach key [lsort -dictionary [lsort -unique [concat [dict keys $views] [dict keys $flats]]]] {
@@ -138,7 +192,7 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $views] [dict k
     }
     continue
   }
-  lassign [dict get $views $key] figure view_slack
+  lassign [dict get $views $key] figure view_slack kind
   set flat_slack [dict get $flats $key]
 
   # a port held by case analysis keeps a slack with no path behind it
@@ -150,7 +204,12 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $views] [dict k
     }
   }
   if {$figure eq "-" && $flat_slack eq "-"} {
-    lappend rows [format "%-20s %-6s %10s %10s %10s  untimed" $port $quantity - - -]
+    set reason [untimed_reason $port $quantity]
+    if {$reason eq ""} {
+      lappend failures "$port $quantity: timed on neither side, for no reason found"
+      set reason "no reason found"
+    }
+    lappend rows [format "%-20s %-6s %10s %10s %10s  untimed: %s" $port $quantity - - - $reason]
     continue
   }
   if {$figure eq "-"} {
@@ -169,7 +228,7 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $views] [dict k
     set worst $difference
     set worst_key "$port $quantity"
   }
-  set status ""
+  set status [expr {$kind eq "bound" ? "set_max_delay bound" : ""}]
   if {abs($difference) > $tolerance} {
     set status "over $tolerance ps"
     lappend failures [format "%s %s: view %.1f, flat %.1f, difference %.1f ps" $port $quantity $figure $flat $difference]
@@ -177,8 +236,8 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $views] [dict k
   lappend rows [format "%-20s %-6s %10.1f %10.1f %10.1f  %s" $port $quantity $figure $flat $difference $status]
 }
 
-set summary [format "views_vs_flat %s %s: %d figures, %d failures, largest difference %.1f ps" \
-  $block $corner $compared [llength $failures] $worst]
+set summary [format "views_vs_flat %s %s %s: %d figures, %d failures, largest difference %.1f ps" \
+  $block $mode $corner $compared [llength $failures] $worst]
 if {[info exists worst_key]} {
   append summary " ($worst_key)"
 }
@@ -186,7 +245,8 @@ set file [open $name.rpt w]
 puts $file "$summary\n"
 puts $file "view $view"
 puts $file "tolerance $tolerance ps, times in ps"
-puts $file "setup and hold are the constraints at an input, max and min the clock-to-output delays\n"
+puts $file "setup and hold are the constraints at an input, max and min the clock-to-output delays;"
+puts $file "an input bounded by set_max_delay has its path delay plus the library setup as setup\n"
 puts $file [format "%-20s %-6s %10s %10s %10s" port figure view flat difference]
 puts $file [join $rows \n]
 if {[llength $failures]} {
