@@ -561,3 +561,81 @@ captured at edge e when the A pass register takes it at e.
   sets the empty flags of all four rows. A row with its empty flag set reads
   as +0 when an element without init reads it. Data registers, the C
   registers included, are not reset.
+
+Timing views
+------------
+
+Each level is handed over with an abstract and a Liberty view for each of
+the SS, TT and FF corners, written from its final database with its
+extracted wires and the constraints in ``constraints/``. ``dmma_core`` is
+built and signed off with the views of ``dmma_tile``.
+
+The arcs of a view carry the on-chip variation derates that the
+constraints set for its corner, 5% early and late on cells and wires, so
+that a path through the view is timed as in flat timing. The user of a view
+sets the derates of the view's cell to 1.0 and keeps its own for its own
+cells and wires. The constraints of ``dmma_core`` do so for ``dmma_tile``:
+
+.. code-block:: tcl
+
+   foreach type {cell_delay cell_check} {
+     set_timing_derate -early 1.0 -$type [get_lib_cells -quiet */dmma_tile]
+     set_timing_derate -late 1.0 -$type [get_lib_cells -quiet */dmma_tile]
+   }
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - value
+   * - setup of an input
+     - the latest path delay to a register, less that register's earliest
+       clock latency, plus its library setup
+   * - hold of an input
+     - the latest clock latency of a register, less the earliest path delay
+       to it, plus its library hold
+   * - setup of ``rst_n`` (``dmma_core``)
+     - the latest path delay to the first synchronizer register plus its
+       library setup, without clock latency; there is no hold arc
+   * - clock to output, late
+     - the latest arrival at the output from the clock edge at the clock
+       pin, as a table over the output load
+   * - clock to output, early
+     - the earliest arrival, in a second arc on the same pin
+   * - internal clock latency
+     - the earliest and the latest clock arrival at the registers in
+       ``func``
+
+Latest figures carry the late derate and earliest figures the early
+derate. The early clock-to-output arc differs from the late one only in its
+``sdf_cond``, since OpenSTA takes arcs alike in all else for one arc. STA
+uses the later of the two for maximum delays and the earlier for minimum
+delays.
+
+``rst_n`` has no clock. The constraints of ``dmma_core`` bound it with
+``set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]``, which
+limits the path delay to the first synchronizer register, library setup
+included, to one ``clk`` period. Its setup arc holds that quantity, so the
+same bound at the user's side gives the slack of flat timing. Any input
+that the constraints bound this way takes this form. A user who times
+``rst_n`` against ``clk`` instead finds its setup larger by the internal
+clock latency, which is pessimistic.
+
+Each arc holds in one mode, by a ``when`` condition on ``scan_en``: the
+``func`` arcs with ``scan_en`` low and the ``shift`` arcs with it high. The
+constraints of both modes hold ``scan_en`` constant, so STA takes the arcs
+of the mode timed. With ``scan_en`` free it takes the arcs of both, and
+``scan_en`` itself has no arcs. The ``shift`` arcs are measured with the
+``shift`` constraints, under which OpenSTA passes no rising clock edge
+through a clock gate whose test enable is held at 1, so they cover only
+the registers that no clock gate drives.
+
+The views are measured with ideal transitions at their inputs and clock,
+and their clock-to-output tables follow the load through the output's
+driving cell. In the core the tile pins see larger transitions, such as
+42.5 ps at the clock pin and 67.3 ps at ``scan_in[1]`` of ``u_tile_0`` at
+SS, which the tile views do not follow.
+
+``views_vs_flat`` in ``make signoff`` compares each view with flat timing
+at every port, corner and mode, and requires agreement within 10 ps. Its
+reports give the reason for every port that neither side times.

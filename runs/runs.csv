@@ -23,3 +23,5 @@ core-11,dmma_core,final,88.0,0.0,0.8,0,0,3283.3,"37f10e9: sign-off FAIL, 23 pass
 core-12,dmma_core,final,124.3,0.0,-6.3,0,0,3185.0,"e0752ac with a38d047: sign-off 25 passed, OPEN on two ld_data hold misses (-6.3 ps at FF); DRC and LVS pass; IR 1.71%; insertion 624.2 ps, skew 94.7 ps at SS; flat hold -7.0 ps at FF; core idle share 38.6%"
 core-13a,dmma_core,final,115.3,0.0,5.1,0,not judged,3185.0,"0024d76: first ECO (25 clock stages out, 61 hold buffers); final-stage figures; sign-off groups pass but slack's stale hold row, drc stopped; insertion 597.8 ps (tile stages kept), skew 78.0 ps; flat timing passes"
 core-13b,dmma_core,final,112.1,0.0,6.4,0,0,3185.0,"8e9fbd1: SIGNOFF PASS (29); ECO took 26 group stages and 1 tile stage out, 60 hold buffers; insertion 584.8 ps, skew 81.2 ps at SS; flat timing passes (hold +5.3 ps func FF); views_vs_flat and core idle share 38.3% open"
+views-01,dmma_tile,views,,,,,,,"c2ecab2 on tile-10: views with derates, early clock-to-output arcs and per-mode arcs; views_vs_flat func 0.6 ps at SS, TT and FF (from 32.7, 24.0, 19.5 ps); shift fails, 2,638 of 2,668 register clock pins without a clock"
+views-01,dmma_core,views,,,,,,,"c2ecab2 on core-13b with the new tile views: views_vs_flat func 14.3 / 10.0 / 8.1 ps at SS / TT / FF (from 518.8 / 389.2 / 313.2 ps on rst_n), 30 scan figures over 10 ps at SS and 1 at TT; shift 1.9 ps on 55 figures, 25,233 of 25,728 register clock pins without a clock"

@@ -20,10 +20,17 @@ Both levels are routed to GDS and both are SIGNOFF PASS:
 `signoff run signoff/dmma_tile.toml` (tile-10, again in core-13b) with 26
 checks and `signoff run signoff/dmma_core.toml` (core-13b) with 29. The
 project's own checks still miss on two targets, listed in signoff/pending:
-the Liberty views against flat timing (up to 32.7 ps at the tile's ports,
-518.8 ps on the core's rst_n) and the core's idle power share (38.3%
-against 15%). The design as a whole is therefore not yet signed off
-against every target of the specification.
+the Liberty views against flat timing and the core's idle power share
+(38.3% against 15%). The views now carry their corner's derates, an early
+clock-to-output arc and the arcs of both modes (run views-01, on the
+databases of tile-10 and core-13b). In `func` the tile's views agree with
+flat timing within 0.6 ps and the core's within 14.3 ps at SS, 10.0 ps at
+TT and 8.1 ps at FF, the misses being scan ports whose paths pass through
+the tiles. In `shift` the constraints leave the registers behind clock
+gates without a clock, so most boundary paths are timed on neither side.
+core-13b was built and signed off with the earlier views. The design as a
+whole is therefore not yet signed off against every target of the
+specification.
 RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
 Implementation status): an RTL change from then on names its reason, a
 report, a review finding or a failing test, in its commit message.
@@ -50,7 +57,7 @@ report, a review finding or a failing test, in its commit message.
 | static IR drop | tile 1%, core 2% | tile 0.18%; core 1.71% at a clock repeater | tile-10, core-13b | 8e9fbd1 |
 | DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-10, core-13b | 8e9fbd1 |
 | power on the workload | reported | tile 8.674 mW, core 157.8 mW at TT | tile-10, core-13b | 8e9fbd1 |
-| Liberty views against flat timing | within 10 ps | tile up to 32.7 ps at SS, core up to 518.8 ps (rst_n) | core-13b | 8e9fbd1 |
+| Liberty views against flat timing | within 10 ps | `func`: tile 0.6 ps; core 14.3 ps at SS (30 scan figures over 10 ps), 10.0 ps at TT, 8.1 ps at FF; `shift`: tile 0.6 ps, core 1.9 ps on the paths timed, most registers without a clock | views-01 | c2ecab2 |
 | scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 608 or 609 and 1 x 113; 4 and 40 chains pass on the final netlists | core-12 | e0752ac |
 | four-state reset | no X after reset | passes (5 of 5) | core-12 | e0752ac |
 
@@ -65,7 +72,7 @@ of all runs in runs/runs.csv and the sign-off figures in runs/signoff.csv.
 | rtl/ | Verilog: rtl/tile (the partition), rtl/core (the top), the wrappers `dmma_sram`, `dmma_clock_gate`, `dmma_sync`, and `dmma_config.vh` with `BQ_DEPTH` |
 | model/ | the binary64 reference and the command-level model, with their tests |
 | tb/ | the self-checking testbench of `dmma_core` and models for the project's own simulations |
-| tests/ | case generator and cases, the tile unit test, the four-state reset check, the landing checks |
+| tests/ | case generator and cases, the tile unit test, the four-state reset check, the landing checks, the views' OpenSTA test and generators of a shifted view and a moved pin |
 | constraints/ | SDC of each level by mode (`func`, `shift`) |
 | flow/ | the Tcl flow over Yosys and OpenROAD, the floorplan check and the power replay |
 | signoff/ | sign-off configurations and the specification's limits |
@@ -107,9 +114,17 @@ rerunning only when the content of its inputs changes:
 
 `make final BLOCK=dmma_core` builds the tile first where its GDS or views
 are missing. The hand-off views of each level are 6_final.gds, views/BLOCK.lef,
-views/BLOCK_{SS,TT,FF}.lib (each written in a session of its own from the
-SDC without a driving cell), 6_final.v, 6_final.spef and the SDC files in
-constraints/.
+views/BLOCK_{SS,TT,FF}.lib (each corner written from the SDC without a
+driving cell, in a `shift` session and then a `func` session that adds the
+`shift` arcs), 6_final.v, 6_final.spef and the SDC files in constraints/.
+
+A view's arcs carry the derates of its corner, so its user sets the derates
+of the view's cell to 1.0, as constraints/dmma_core.*.sdc do for the tile.
+Each output has a late and an early clock-to-output arc, and each arc holds
+in one mode through a `when` condition on `scan_en`. The core's `rst_n`
+carries its path delay plus library setup and is bounded at the user's side
+by the same `set_max_delay -ignore_clock_latency` as in the core's
+constraints. doc/interface.rst, section Timing views, gives the details.
 
     make signoff
 
@@ -120,9 +135,21 @@ layouts: clock insertion, skew and clock slew at SS, TT and FF in both modes
 and at the end, channel widths, west and east pin pairing, flat timing of
 both levels with each tile copy's SPEF in `func` and `shift` at SS and FF
 (flow/sta/flat.tcl), the Liberty views against flat timing at every port
-within 10 ps (flow/sta/views_vs_flat.sh), the scan shift simulation, the
+within 10 ps in `func` and `shift` at SS, TT and FF (flow/sta/views_vs_flat.sh,
+after tests/views/early_arc.tcl), the scan shift simulation, the
 four-state reset simulation and the idle power share of each level. It exits with an
 error while any of them fails; signoff/pending lists what is open.
+
+views_vs_flat compares every port except those that neither the view nor
+flat timing times, each for a reason that the check finds and prints in
+its report; a port timed on neither side for no reason found fails it.
+
+| level | ports | figures | reason |
+|---|---|---|---|
+| both | `scan_en` | setup, hold | held constant by case analysis in both modes |
+| dmma_core | `rst_n` | hold | bounded by `set_max_delay -ignore_clock_latency`, which has no hold side |
+| dmma_core | `ahb_hreadyout`, `ahb_hresp` | max, min | driven by a tie cell |
+| dmma_core | `cmd_data[63:18]`, `ahb_hwdata[31:2]`, `ahb_haddr[1:0]`, `ahb_htrans[0]` | setup, hold | reach no register or output |
 
 ## Known weaknesses
 
@@ -138,12 +165,25 @@ error while any of them fails; signoff/pending lists what is open.
   standard cells draw 38.3% of full load in idle. The idle measurement
   plays back the tiles' RTL outputs instead of simulating the tiles, and
   the bench keeps toggling the load and command data in idle.
-- The Liberty views carry no OCV derate in their setup and hold arcs
-  (write_timing_model ignores the derates) and keep the late clock to
-  output only, so they are up to 32.7 ps more optimistic than flat timing
-  at the tile's ports. The core's hold repair takes the tile views' hold
-  constraints 12% larger to make up for it; flat timing passes with 5.3 ps
-  of hold at FF.
+- The `shift` constraints hold `scan_en` at 1, which reaches the clock
+  gates' test enables, and OpenSTA then counts a gate's rising clock arc as
+  disabled by that constant. 2,638 of the tile's 2,668 register clock pins
+  and 25,233 of the core's 25,728 have no clock in `shift`, so flat timing
+  and the views of `shift` time only the registers that no clock gate
+  drives, and views_vs_flat fails in `shift`. With the scan
+  flops' selects held at 1 instead of `scan_en`, every register of the tile
+  is clocked (views-01).
+- The views are measured with ideal transitions at their inputs and clock.
+  In the core the tile pins see more, 42.5 ps at the clock pin and 67.3 ps
+  at `scan_in[1]` of `u_tile_0` at SS, so the core's scan ports, whose
+  paths pass through the tiles, differ from flat timing by up to 14.3 ps
+  at SS. Views measured over input and clock transitions set at
+  the tile's ports moved those figures about twice as far as flat timing
+  and were not kept (views-01).
+- The core flow still takes the tile views' hold constraints 12% larger in
+  hold repair, which made up for the views that carried no derates, and
+  its ECO stage scales the tile's internal clock latency by the late
+  derate, which the views now carry.
 - The core's static drop is 1.71% against 2% (core-13b), with the worst
   point at a clock repeater.
 - Leaf clock nets route on the signal layers: the global router applies
