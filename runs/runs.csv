@@ -27,3 +27,5 @@ power-01,dmma_core,final,,,,,,,"99b2d1d on the tile-10 and core-13b databases: i
 core-14a,dmma_core,final,112.9,0.0,4.6,0,not run,2722.4,"d53431d: clock stage with chains stitched again by leaf (759 crossings) and shared padding (386 delay buffers), hold margins 5/10 ps; 2,663 + 613 hold buffers; first ECO left hold -7.7 ps at FF on the extracted result, ECO rounds added, then 2.4 ps; partial sign-off (drc, mutants, bench left out) passes every group run; flat func FF hold +1.7 ps"
 core-14b,dmma_core,final,112.9,0.0,4.6,0,0,2722.4,"6def3c3 (make signoff, tile-10): SIGNOFF PASS (29), tile PASS (27), die-area goals pass; 3,622 hold buffers (9,735 on core-13b); insertion 581.5 ps, skew 80.5 ps at SS; flat timing passes (hold +1.7 ps func FF); idle share 6.3% at SS; 19 of 20 own checks pass, views_vs_flat open"
 tile-11,dmma_tile,final,68.0,0.0,6.0,0,0,4392.4,"8ec719d: SIGNOFF PASS (26); chains stitched again by clock leaf (2,074 to 411 leaf crossings), hold margins 8 ps with the HB cells: 437 HB4xp67 instead of 3,767 BUFx2, 58.81% final; registers over 40 um from their leaf on copies of its buffer after a first run failed clock slew at TT (61.3 ps); detailed route 31 min"
+views-01,dmma_tile,views,,,,,,,"c2ecab2 on tile-10: views with derates, early clock-to-output arcs and per-mode arcs; views_vs_flat func 0.6 ps at SS, TT and FF (from 32.7, 24.0, 19.5 ps); shift fails, 2,638 of 2,668 register clock pins without a clock"
+views-01,dmma_core,views,,,,,,,"c2ecab2 on core-13b with the new tile views: views_vs_flat func 14.3 / 10.0 / 8.1 ps at SS / TT / FF (from 518.8 / 389.2 / 313.2 ps on rst_n), 30 scan figures over 10 ps at SS and 1 at TT; shift 1.9 ps on 55 figures, 25,233 of 25,728 register clock pins without a clock"

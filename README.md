@@ -56,7 +56,7 @@ report, a review finding or a failing test, in its commit message.
 | static IR drop | tile 1%, core 2% | tile 0.18%; core 1.75% (VDD, at a repair buffer), 1.54% (VSS) | tile-10, core-14b | 6def3c3 |
 | DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-10, core-14b | 6def3c3 |
 | power on the workload | reported | tile 8.674 mW, core 157.3 mW at TT | tile-10, core-14b | 6def3c3 |
-| Liberty views against flat timing | within 10 ps | tile up to 32.7 ps at SS, core up to 534.2 ps (rst_n) | core-14b | 6def3c3 |
+| Liberty views against flat timing | within 10 ps | `func`: tile 0.6 ps; core 14.3 ps at SS (30 scan figures over 10 ps), 10.0 ps at TT, 8.1 ps at FF; `shift`: tile 0.6 ps, core 1.9 ps on the paths timed, most registers without a clock | views-01 | c2ecab2 |
 | scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 608 or 609 and 1 x 113; 4 and 40 chains pass on the final netlists | core-12 | e0752ac |
 | four-state reset | no X after reset | passes (5 of 5) | core-12 | e0752ac |
 
@@ -71,7 +71,7 @@ of all runs in runs/runs.csv and the sign-off figures in runs/signoff.csv.
 | rtl/ | Verilog: rtl/tile (the partition), rtl/core (the top), the wrappers `dmma_sram`, `dmma_clock_gate`, `dmma_sync`, and `dmma_config.vh` with `BQ_DEPTH` |
 | model/ | the binary64 reference and the command-level model, with their tests |
 | tb/ | the self-checking testbench of `dmma_core` and models for the project's own simulations |
-| tests/ | case generator and cases, the tile unit test, the four-state reset check, the landing checks |
+| tests/ | case generator and cases, the tile unit test, the four-state reset check, the landing checks, the views' OpenSTA test and generators of a shifted view and a moved pin |
 | constraints/ | SDC of each level by mode (`func`, `shift`) |
 | flow/ | the Tcl flow over Yosys and OpenROAD, the floorplan check and the power replay |
 | signoff/ | sign-off configurations and the specification's limits |
@@ -119,6 +119,14 @@ SDC files in constraints/. `make handoff RUN=name` builds both levels to
 that stage and copies their views, each text view with a header line, into
 build/handoff/ with a manifest of checksums and the commit (doc/handoff.rst).
 
+A view's arcs carry the derates of its corner, so its user sets the derates
+of the view's cell to 1.0, as constraints/dmma_core.*.sdc do for the tile.
+Each output has a late and an early clock-to-output arc, and each arc holds
+in one mode through a `when` condition on `scan_en`. The core's `rst_n`
+carries its path delay plus library setup and is bounded at the user's side
+by the same `set_max_delay -ignore_clock_latency` as in the core's
+constraints. doc/interface.rst, section Timing views, gives the details.
+
     make signoff
 
 rebuilds both levels to GDS and views, runs `signoff run --record` on the
@@ -128,9 +136,21 @@ layouts: clock insertion, skew and clock slew at SS, TT and FF in both modes
 and at the end, channel widths, west and east pin pairing, flat timing of
 both levels with each tile copy's SPEF in `func` and `shift` at SS and FF
 (flow/sta/flat.tcl), the Liberty views against flat timing at every port
-within 10 ps (flow/sta/views_vs_flat.sh), the scan shift simulation, the
+within 10 ps in `func` and `shift` at SS, TT and FF (flow/sta/views_vs_flat.sh,
+after tests/views/early_arc.tcl), the scan shift simulation, the
 four-state reset simulation and the idle power share of each level. It exits with an
 error while any of them fails; signoff/pending lists what is open.
+
+views_vs_flat compares every port except those that neither the view nor
+flat timing times, each for a reason that the check finds and prints in
+its report; a port timed on neither side for no reason found fails it.
+
+| level | ports | figures | reason |
+|---|---|---|---|
+| both | `scan_en` | setup, hold | held constant by case analysis in both modes |
+| dmma_core | `rst_n` | hold | bounded by `set_max_delay -ignore_clock_latency`, which has no hold side |
+| dmma_core | `ahb_hreadyout`, `ahb_hresp` | max, min | driven by a tie cell |
+| dmma_core | `cmd_data[63:18]`, `ahb_hwdata[31:2]`, `ahb_haddr[1:0]`, `ahb_htrans[0]` | setup, hold | reach no register or output |
 
 ## Known weaknesses
 
@@ -154,17 +174,25 @@ error while any of them fails; signoff/pending lists what is open.
   ports. The bench keeps changing the command, load and AHB-Lite data in
   idle, and the cells behind those ports drew 0.507 of the 6.303 mW at SS
   on power-01.
-- The Liberty views carry no OCV derate in their setup and hold arcs
-  (write_timing_model ignores the derates) and keep the late clock to
-  output only, so they are up to 32.7 ps more optimistic than flat timing
-  at the tile's ports. The core's hold repair takes the tile views' hold
-  constraints 12% larger to make up for it; flat timing passes with 1.7 ps
-  of hold at FF (core-14b).
-- Flat timing in `shift` (flow/sta/flat.tcl) holds scan_en at 1 by case
-  analysis, and OpenSTA then passes no clock edge through the clock gates,
-  so most registers of both levels have no clock there and the shift
-  figures cover only the ungated registers. The clock tree check holds the
-  scan flops' SE pins instead; flat.tcl does not yet.
+- The `shift` constraints hold `scan_en` at 1, which reaches the clock
+  gates' test enables, and OpenSTA then counts a gate's rising clock arc as
+  disabled by that constant. 2,638 of the tile's 2,668 register clock pins
+  and 25,233 of the core's 25,728 have no clock in `shift`, so flat timing
+  and the views of `shift` time only the registers that no clock gate
+  drives, and views_vs_flat fails in `shift`. With the scan
+  flops' selects held at 1 instead of `scan_en`, every register of the tile
+  is clocked (views-01).
+- The views are measured with ideal transitions at their inputs and clock.
+  In the core the tile pins see more, 42.5 ps at the clock pin and 67.3 ps
+  at `scan_in[1]` of `u_tile_0` at SS, so the core's scan ports, whose
+  paths pass through the tiles, differ from flat timing by up to 14.3 ps
+  at SS. Views measured over input and clock transitions set at
+  the tile's ports moved those figures about twice as far as flat timing
+  and were not kept (views-01).
+- The core flow still takes the tile views' hold constraints 12% larger in
+  hold repair, which made up for the views that carried no derates, and
+  its ECO stage scales the tile's internal clock latency by the late
+  derate, which the views now carry.
 - The core's static drop is 1.75% against 2% (core-14b), with the worst
   point at a repair buffer in the west block.
 - Leaf clock nets route on the signal layers: the global router applies
