@@ -122,7 +122,7 @@ $(build)/6_final.png: $(build)/6_final.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(build)/6_final.def $@ $(macro_lefs)
 
 # abstract and one timing model a corner, each mode of a corner in a session of its own, shift first
-$(build)/views.hash: $(build)/$(VIEW_STAGE).odb flow/views.tcl $(partition_views) $(setup) $(library) $(constraints) FORCE
+$(build)/views.hash: $(build)/$(VIEW_STAGE).odb flow/views.tcl flow/sta/shift_case.tcl $(partition_views) $(setup) $(library) $(constraints) FORCE
 	$(call hash,$(openroad_version) $(VIEW_STAGE))
 $(build)/views/$(BLOCK).lef: $(build)/views.hash
 	for view in SS TT FF; do \

@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/sta/shift_case.tcl
 
 # One corner a session: with several corners loaded, every model takes the slow clock-to-output. Each
 # corner takes a session in the shift mode first and then one in func, which adds the shift arcs.
@@ -53,6 +54,9 @@ if {$view eq "lef"} {
 set ::port_driver none
 set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_constraints [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
+if {$mode eq "shift"} {
+  utl::info FLW 964 "[hold_scan_selects] scan selects held at 1 in place of scan_en"
+}
 set_layers
 
 # placed databases have no tree and no extracted wires

@@ -351,8 +351,6 @@ detailed_placement
 # placement parasitics; 4_cts_groups.txt lists the groups before.
 set ::clock_tree_built 1
 read_constraints $sdc_func
-# the tile views' input hold constraints are taken 12% larger in hold repair, as in route.tcl
-set_timing_derate -cell_check -early 1.12 [get_lib_cells */dmma_tile]
 estimate_parasitics -placement
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$clock_vt]
 

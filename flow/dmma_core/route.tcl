@@ -6,11 +6,6 @@ set_dont_use $dont_use_placed
 set ::clock_tree_built 1
 read_constraints $sdc_func
 
-# The tile views' input hold constraints read 10 to 11 ps, about a tenth, under flat timing at FF
-# (views_vs_flat, runs/core-12.rst), so the core's hold repair takes them 12% larger. Flow only: the
-# sign-off constraints are unchanged.
-set_timing_derate -cell_check -early 1.12 [get_lib_cells */dmma_tile]
-
 # global route, then design and timing repair on its parasitics
 pin_access
 global_route -congestion_iterations 50 -verbose -congestion_report_file $build/reports/5_congestion.rpt

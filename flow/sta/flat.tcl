@@ -1,4 +1,5 @@
 source flow/sta/load.tcl
+source flow/sta/shift_case.tcl
 
 proc progress {step} {
   puts "flat: $step at [expr {[clock seconds] - $::start}] s"
@@ -31,6 +32,9 @@ progress annotated
 # budgets from the mean clock arrival of the built tree
 set ::clock_tree_built 1
 read_checked_sdc $sdc
+if {$mode eq "shift"} {
+  progress "[hold_scan_selects] scan selects held at 1"
+}
 progress constrained
 
 # worst slack and total negative slack of every path group

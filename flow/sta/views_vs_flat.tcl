@@ -1,4 +1,5 @@
 source flow/sta/load.tcl
+source flow/sta/shift_case.tcl
 
 foreach name {BLOCK MODE CORNER SIDE OUT} {
   if {![info exists ::env($name)]} {
@@ -69,6 +70,12 @@ set ::port_driver none
 read_checked_sdc constraints/$block.$mode.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# In shift the netlist's scan flops hold the constraints' scan_en, and the view holds it at its port,
+# which selects the arcs that its shift session wrote with the same case analysis.
+if {$mode eq "shift" && $side eq "flat"} {
+  hold_scan_selects
+}
 
 # the view carries its corner's derates in every arc, so its cell is not derated again
 if {$side eq "view"} {
@@ -194,6 +201,13 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $views] [dict k
   }
   lassign [dict get $views $key] figure view_slack kind
   set flat_slack [dict get $flats $key]
+
+  # in shift the netlist leaves scan_en free at the clock gates' test enables, and the view holds it
+  if {$mode eq "shift" && $port eq "scan_en"} {
+    lappend rows [format "%-20s %-6s %10s %10s %10s  untimed: %s" $port $quantity - - - \
+      "held at 1 in shift; the netlist frees it at the clock gates' test enables only, to clock their registers in OpenSTA"]
+    continue
+  }
 
   # a port held by case analysis keeps a slack with no path behind it
   if {$figure eq "-" && $flat_slack ne "-"} {
