@@ -121,20 +121,30 @@ $(build)/6_final.gds: $(build)/6_final.odb $(partition_gds) flow/gds/trim_short_
 $(build)/6_final.png: $(build)/6_final.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(build)/6_final.def $@ $(macro_lefs)
 
-# abstract and one timing model a corner, each mode of a corner in a session of its own, shift first
-$(build)/views.hash: $(build)/$(VIEW_STAGE).odb flow/views.tcl flow/sta/shift_case.tcl $(partition_views) $(setup) $(library) $(constraints) FORCE
-	$(call hash,$(openroad_version) $(VIEW_STAGE))
+# Abstract and one timing model a corner, each mode of a corner in a session of its own, shift first.
+# A block with hardened tiles has its final timing models written from flat timing, with the tiles'
+# netlists and parasitics (flow/sta/views_flat.tcl).
+flat_views := $(if $(and $(partition_views),$(filter 6_final,$(VIEW_STAGE))),yes)
+view_inputs := flow/views.tcl flow/views_model.tcl flow/sta/shift_case.tcl \
+  $(if $(flat_views),flow/sta/views_flat.tcl flow/sta/load.tcl $(build)/6_final.v $(build)/6_final.spef \
+    $(partition_gds:.gds=.v) $(partition_gds:.gds=.spef))
+view_session = $(if $(flat_views),sta -no_init -no_splash -exit -threads $(THREADS) flow/sta/views_flat.tcl \
+  > $(build)/logs/views_$${view}_$$mode.log 2>&1,$(openroad) -log $(build)/logs/views_$${view}_$$mode.log flow/views.tcl > /dev/null)
+$(build)/views.hash: $(build)/$(VIEW_STAGE).odb $(view_inputs) $(partition_views) $(setup) $(library) $(constraints) FORCE
+	$(call hash,$(openroad_version) $(VIEW_STAGE) $(if $(flat_views),$(shell sta -version)))
+$(build)/6_final.v $(build)/6_final.spef: $(build)/6_final.odb ;
 $(build)/views/$(BLOCK).lef: $(build)/views.hash
 	for view in SS TT FF; do \
 	  for mode in shift func; do \
-	    VIEW=$$view MODE=$$mode $(openroad) -log $(build)/logs/views_$${view}_$$mode.log flow/views.tcl > /dev/null; \
-	  done; \
-	done
+	    VIEW=$$view MODE=$$mode $(view_session) || { echo "view $$view $$mode failed, see $(build)/logs/views_$${view}_$$mode.log"; exit 1; }; \
+	  done $(if $(flat_views),&,;) \
+	done; \
+	$(if $(flat_views),for job in $$(jobs -p); do wait $$job || exit 1; done)
 	VIEW=lef $(openroad) -log $(build)/logs/views_lef.log flow/views.tcl > /dev/null
 	ls -l $(build)/views
 
 # views and layout of a hardened block that the top reads, made when missing
-$(partition_gds):
+$(partition_gds) $(partition_gds:.gds=.v) $(partition_gds:.gds=.spef):
 	$(MAKE) BLOCK=$(word 2,$(subst /, ,$@)) final
 
 $(partition_views):

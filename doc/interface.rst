@@ -567,9 +567,13 @@ Timing views
 ------------
 
 Each level is handed over with an abstract and a Liberty view for each of
-the SS, TT and FF corners, written from its final database with its
-extracted wires and the constraints in ``constraints/``. ``dmma_core`` is
-built and signed off with the views of ``dmma_tile``.
+the SS, TT and FF corners, written with its extracted wires and the
+constraints in ``constraints/``, one corner and mode in a session of its
+own. The views of ``dmma_tile`` are written from its final database. Those
+of ``dmma_core`` are written from flat timing, the core's netlist with the
+netlists and extracted wires of its eight tiles (flow/sta/views_flat.tcl),
+so that its paths through the tiles follow the transitions at the tiles'
+pins. ``dmma_core`` is built with the views of ``dmma_tile``.
 
 The arcs of a view carry the on-chip variation derates that the
 constraints set for its corner, 5% early and late on cells and wires, so
@@ -625,17 +629,36 @@ clock latency, which is pessimistic.
 Each arc holds in one mode, by a ``when`` condition on ``scan_en``: the
 ``func`` arcs with ``scan_en`` low and the ``shift`` arcs with it high. The
 constraints of both modes hold ``scan_en`` constant, so STA takes the arcs
-of the mode timed. With ``scan_en`` free it takes the arcs of both, and
-``scan_en`` itself has no arcs. The ``shift`` arcs are measured with the
-``shift`` constraints, under which OpenSTA passes no rising clock edge
-through a clock gate whose test enable is held at 1, so they cover only
-the registers that no clock gate drives.
+of the mode timed. With ``scan_en`` free it takes the arcs of both.
 
-The views are measured with ideal transitions at their inputs and clock,
-and their clock-to-output tables follow the load through the output's
-driving cell. In the core the tile pins see larger transitions, such as
-42.5 ps at the clock pin and 67.3 ps at ``scan_in[1]`` of ``u_tile_0`` at
-SS, which the tile views do not follow.
+OpenSTA passes no rising clock edge through a clock gate whose test enable
+is held at 1, which would leave every register behind a gate without a
+clock under the ``shift`` constraints. The ``shift`` arcs are therefore
+measured with the value of ``scan_en`` held at the scan flops' selects
+and, in the core, at the tiles' ``scan_en`` pins, while the clock gates'
+test enables stay free (flow/sta/shift_case.tcl). The same case analysis
+serves the project's flat timing and views_vs_flat in ``shift``. The
+``shift`` view then has setup and hold arcs from ``scan_en`` to the clock
+gates, which a user who holds ``scan_en`` at 1 does not time; they carry
+no derate, since the path search of the view session finds no path from
+``scan_en`` to a register.
+
+The tile views are measured with ideal transitions at their inputs and
+clock, and their clock-to-output tables follow the load through the
+output's driving cell. In the core the tile pins see larger transitions,
+such as 42.5 ps at the clock pin and 67.3 ps at ``scan_in[1]`` of
+``u_tile_0`` at SS (core-13b), which the tile views do not follow: a
+core view written over them differed from flat timing by up to 14.3 ps on
+the scan ports, whose paths pass through the tiles (runs/views-01.rst).
+The core's views from flat timing have no such error.
+
+In a flat session a path search from one input port took from 0.3 s to
+minutes on the 300,000 cells of the core and its tiles. There the derates
+are put into the arcs from the ports' slacks with the derates and without:
+a figure is a constant of the constraints less the slack of its worst path,
+so the difference of the two slacks is the arc's derate offset, exact for
+a port whose paths meet one clock. Ports bounded by ``set_max_delay`` and
+ports with arcs to more than one clock get the path search instead.
 
 ``views_vs_flat`` in ``make signoff`` compares each view with flat timing
 at every port, corner and mode, and requires agreement within 10 ps. Its

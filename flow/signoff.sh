@@ -20,10 +20,10 @@ start() {
   pids+=($!)
 }
 
-# signoff gives PASS with exit 0; OPEN and PARTIAL are not signed off
+# the release run: signoff gives PASS with exit 0, an open item fails it, and PARTIAL is not signed off
 verdict() {
   local name=$1
-  signoff run signoff/$name.toml --record -j 6 --out build/signoff/$name
+  signoff run signoff/$name.toml --release --record -j 6 --out build/signoff/$name
   grep -q "^SIGNOFF PASS" "$out/signoff_$name.log"
 }
 
@@ -44,6 +44,9 @@ start channels_dmma_core env BLOCK=dmma_core THREADS=1 DB=build/dmma_core/6_fina
   $openroad flow/checks/channels.tcl
 start pin_pairing_dmma_tile env BLOCK=dmma_tile THREADS=1 LEF=build/dmma_tile/views/dmma_tile.lef \
   REPORT=$out/pin_pairing_dmma_tile.rpt $openroad flow/checks/pin_pairing.tcl
+# the same check seen failing on copies of the abstract with one east pin moved by a track or a layer
+start pin_pairing_faults env OUT=$out/pin_pairing_faults LEF=build/dmma_tile/views/dmma_tile.lef \
+  bash tests/cases/pin_pairing_faults.sh
 # flat timing across both levels fails on negative slack; its script fails only when it can't time
 flat() {
   local mode=$1 corner=$2 report=$out/flat_$1_$2.rpt
