@@ -609,10 +609,14 @@ cells and wires. The constraints of ``dmma_core`` do so for ``dmma_tile``:
      - the earliest arrival, in a second arc on the same pin
    * - internal clock latency
      - the earliest and the latest clock arrival at the registers in
-       ``func``
+       ``func``, without derates, as the clock tree is measured
 
 Latest figures carry the late derate and earliest figures the early
-derate. The early clock-to-output arc differs from the late one only in its
+derate; the internal clock latency carries none, and STA does not add it
+to the arcs. An output pin has no capacitance in the view: the model gives
+it that of the block's own net behind the port, which its clock-to-output
+tables carry already, indexed by the external load alone, and STA would
+count it again as load. The early clock-to-output arc differs from the late one only in its
 ``sdf_cond``, since OpenSTA takes arcs alike in all else for one arc. STA
 uses the later of the two for maximum delays and the earlier for minimum
 delays.

@@ -20,8 +20,10 @@ for level in dmma_tile dmma_core; do
   build=build/$level
   view $build/6_final.gds $level/$level.gds none "layout streamed out by KLayout from 6_final.def (Makefile)"
   view $build/views/$level.lef $level/$level.lef hash "abstract written by flow/views.tcl"
+  writer=flow/views.tcl
+  [ $level = dmma_core ] && writer="flow/sta/views_flat.tcl from flat timing"
   for corner in SS TT FF; do
-    view $build/views/${level}_$corner.lib $level/${level}_$corner.lib block "timing model at $corner written by flow/views.tcl"
+    view $build/views/${level}_$corner.lib $level/${level}_$corner.lib block "timing model at $corner written by $writer with flow/views_model.tcl"
   done
   view $build/6_final.v $level/$level.v slash "netlist without power pins, fill and taps, written by flow/$level/final.tcl"
   view $build/6_final_pg.v $level/${level}_pg.v slash "netlist with power pins and taps, without fill, written by flow/$level/final.tcl"

@@ -343,22 +343,10 @@ proc timing_group {pin lines} {
 }
 
 # The internal clock latency is written for func alone, as clock tree builders and latency reports
-# read it.
+# read it, and without derates, as the clock tree is measured: it is the model's own figure, which
+# the derates do not move. Its derated figures stand in the report. STA does not add it to the arcs.
 proc latency_group {pin lines} {
-  global derated_latencies plain_latencies
-  set text [join $lines \n]
-  regexp {timing_type : (\w+)_clock_tree_path;} $text -> side
-  set out {}
-  foreach line $lines {
-    if {[regexp {^        cell_(rise|fall)\(} $line -> transition]} {
-    } elseif {[regexp {^\s+values\(} $line]} {
-      set key [list $pin $transition $side]
-      set offset [expr {[dict get $derated_latencies $key] - [dict get $plain_latencies $key]}]
-      set line [with_numbers $line [list [expr {[lindex [numbers $line] 0] + $offset}]]]
-    }
-    lappend out $line
-  }
-  return $out
+  return $lines
 }
 
 # timing groups of each pin of a model, and the model's lines with the groups left out
@@ -448,7 +436,7 @@ if {$flat_session} {
   puts $report "flat session: figures of [join $searched {, }] by path search, of every other port by its slacks with and without the derates"
 }
 puts $report "output pins written without their net's capacitance: $cleared"
-puts $report "internal clock latency with derates"
+puts $report "internal clock latency with derates (the view carries it without)"
 dict for {key latency} $derated_latencies {
   puts $report [format "  %s %s %s %.2f ps" {*}$key $latency]
 }

@@ -56,14 +56,15 @@ foreach side {min max} {
   set tile_internal_$side $value
 }
 set tile_internal $tile_internal_max
-# arrivals here carry the constraints' late derate on every cell and wire of the clock path, so the
-# goal and the stages are scaled by it. The tile view's internal latency carries its derates already,
-# the late one on its max and the early one on its min, which puts the tiles' earliest register a
-# little earlier here than under the late derate and leaves the tile branch more of its stages.
+# arrivals here carry the constraints' late derate on every cell and wire of the clock path, the
+# tile's internal latency included, which its view gives without derates, so the goal, the stages
+# and that latency are scaled by it
 set late_derate 1.05
 set clock_goal [expr {$clock_goal * $late_derate}]
 set bufx2_stage [expr {$bufx2_stage * $late_derate}]
 set tile_stage [expr {$tile_stage * $late_derate}]
+set tile_internal [expr {$tile_internal * $late_derate}]
+set tile_internal_min [expr {$tile_internal_min * $late_derate}]
 
 # The tiles' earliest registers become the design's earliest once the tile branch loses a stage, so
 # the branch loses no more than keeps them within 90 ps (the plan's skew) of the latest core
