@@ -195,16 +195,41 @@ proc repeat_wire {from point name} {
   return $point
 }
 
-proc drive_tree {points name {bottom 6} {place {}}} {
+# The point of the children's bounding box nearest to the parent, which is also the point of least
+# wire from the parent to two children. At the children's mean, a node between a far branch and a
+# near one sent the far branch back towards the near one: on core-15b the wire to the gather gates
+# in the north-east corner ran 68 um south-west and back, and those gates set the core's insertion
+# delay, 627.8 ps at SS (runs/core-15.rst).
+proc toward {parent points default} {
+  if {![llength $parent]} {
+    return $default
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  lassign $parent x y
+  return [list [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+    [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]
+}
+
+proc drive_tree {points name {bottom 6} {place {}} {parent {}}} {
   global node_master
   if {[llength $points] <= $bottom} {
     set below $points
+    if {![llength $place]} {
+      set place [centre $below]
+    }
   } else {
     lassign [halves $points] low high
-    set below [list [pin_point [drive_tree $low ${name}_0 $bottom]] [pin_point [drive_tree $high ${name}_1 $bottom]]]
-  }
-  if {![llength $place]} {
-    set place [centre $below]
+    set guess $place
+    if {![llength $guess]} {
+      set centres [list [centre $low] [centre $high]]
+      set guess [toward $parent $centres [centre $centres]]
+    }
+    set below [list [pin_point [drive_tree $low ${name}_0 $bottom {} $guess]] \
+      [pin_point [drive_tree $high ${name}_1 $bottom {} $guess]]]
+    if {![llength $place]} {
+      set place [toward $parent $below [centre $below]]
+    }
   }
   set index 0
   set below [lmap point $below {repeat_wire $place $point ${name}_branch_[incr index]}]
