@@ -144,6 +144,11 @@ proc leaf_groups {points max_pins max_span} {
   return [concat [leaf_groups $low $max_pins $max_span] [leaf_groups $high $max_pins $max_span]]
 }
 
+# The register trees place their nodes towards the parent (see toward); the tile branch keeps its
+# nodes at their children's mean, which balances the eight tile pins without padding: placed towards
+# the parent, they spread the tile pins from 302.8 to 380.2 ps at SS (core-15c, runs/core-15.rst).
+set nodes_toward_parent 1
+
 # a buffer at the centre of the points, or at the given place, its output driving their pins;
 # returns its input pin
 proc drive_points {master points name {place {}}} {
@@ -201,7 +206,7 @@ proc repeat_wire {from point name} {
 # in the north-east corner ran 68 um south-west and back, and those gates set the core's insertion
 # delay, 627.8 ps at SS (runs/core-15.rst).
 proc toward {parent points default} {
-  if {![llength $parent]} {
+  if {![llength $parent] || !$::nodes_toward_parent} {
     return $default
   }
   set xs [lmap point $points {lindex $point 0}]
@@ -592,7 +597,9 @@ estimate_parasitics -placement
 # middle of the two it drives and the bottom nodes between two tile clock pins, with repeaters on
 # long wires as in the trees above.
 set tile_points [lmap tile $tiles {list [lindex $tile 0] [lindex $tile 1] [lindex $tile 2]}]
+set nodes_toward_parent 0
 set tile_root [drive_tree $tile_points clk_tile_branch 2 [port_place clk]]
+set nodes_toward_parent 1
 $tile_root connect [[$block findBTerm clk] getNet]
 set tile_root [$tile_root getInst]
 
