@@ -38,11 +38,16 @@ flow/handoff.sh copies the views into build/handoff/, one folder a level.
        level (M1 to M6 for the tile, M1 to M7 for the core). Supply pins are
        on M6 for the tile and on M9 for the core.
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - Timing models, one a corner, each written by ``write_timing_model``
-       in a session of its own (flow/views.tcl) from the final database,
-       its SPEF and the ``func`` constraints with propagated clocks. They
-       contain no power data, and their area is the area of the cells
-       inside, not that of the outline.
+     - Timing models, one a corner, each corner and mode written by
+       ``write_timing_model`` in a session of its own, ``shift`` first, with
+       the final SPEF and the constraints of the mode with propagated
+       clocks. The tile's come from its final database (flow/views.tcl);
+       the core's from flat timing of the core's netlist with the netlists
+       and SPEF of its eight tiles (flow/sta/views_flat.tcl). The arcs
+       carry the corner's derates; see the section on corners and margins
+       and the interface specification, section Timing views. They contain
+       no power data, and their area is the area of the cells inside, not
+       that of the outline.
    * - ``LEVEL.v``
      - Final netlist without power pins, fill or tap cells
        (flow/LEVEL/final.tcl). The core's netlist instantiates
@@ -110,10 +115,16 @@ only for estimates before extraction. Wire
 capacitance is the same at the slow and the fast corner (49.7 pF in the
 core), and only the cells differ between corners.
 
-The Liberty views carry no OCV derate in their arcs, because
-``write_timing_model`` ignores the derates. At the chip level the 5% derate
-must be applied to the views' arcs as cell delays, as the core's SDC does
-for the tile.
+``write_timing_model`` writes no derate into a model, so flow/views_model.tcl
+puts the constraints' derates back into every arc: each setup, hold and
+clock-to-output figure is measured with the derates and without, and the
+difference is added to the model's arc. Each output also gets an early
+clock-to-output arc, for hold at the user's side. At the chip level the
+views' cells are therefore not derated again: set their cell delay and
+cell check derates to 1.0, as the core's SDC does for the tile, and keep
+the chip's own derates for its own cells and wires. The internal clock
+latency in the views carries no derate. How each arc is measured is in the
+interface specification, section Timing views.
 
 Port drivers and loads
 ----------------------
@@ -428,10 +439,9 @@ on the routed database 5_route.odb as follows.
    the core's latest.
 #. Repair slew and capacitance, then hold with 8 ps of margin, with
    ``scan_en`` left free so that shift paths are repaired too. The tile
-   views' hold checks are taken 12% larger here, as at the clock and route
-   stages, because the views are optimistic. A delay chain that serves
-   several groups loses only what each of its branches can lose, and the
-   chains below it the rest.
+   views carry their derates, so their hold checks are taken as they are.
+   A delay chain that serves several groups loses only what each of its
+   branches can lose, and the chains below it the rest.
 #. Lock every unchanged cell, legalize the new and resized ones, and
    remove the wires of the nets they touch.
 #. Route those nets again by incremental global route and detailed route.

@@ -22,7 +22,14 @@ version of the script (runs/tile-02.rst).
 
 ## Status
 
-Both levels are routed to GDS and both are SIGNOFF PASS in one `make
+The flow of this commit has not been signed off as a whole yet: the tile
+is now built as tile-11 (chains by clock leaf, the kit's hold cells), the
+Liberty views as in runs/views-02.rst, and the core on them without the
+12% hold derate and with the clock changes of runs/core-15.rst, whose
+final build was running when this was written. The figures below are
+those of the earlier builds named in each row.
+
+Both levels were routed to GDS and both were SIGNOFF PASS in one `make
 signoff` at commit 6def3c3 (core-14b): `signoff run signoff/dmma_tile.toml`
 on the tile-10 databases with 27 checks and `signoff run
 signoff/dmma_core.toml` with 29, both die-area goals included. Of the
@@ -113,41 +120,56 @@ rerunning only when the content of its inputs changes:
 
 `make final BLOCK=dmma_core` builds the tile first where its GDS or views
 are missing. The hand-off views of each level are 6_final.gds, views/BLOCK.lef,
-views/BLOCK_{SS,TT,FF}.lib (each written in a session of its own from the
-SDC without a driving cell), 6_final.v, 6_final_pg.v, 6_final.spef and the
+views/BLOCK_{SS,TT,FF}.lib, 6_final.v, 6_final_pg.v, 6_final.spef and the
 SDC files in constraints/. `make handoff RUN=name` builds both levels to
 that stage and copies their views, each text view with a header line, into
 build/handoff/ with a manifest of checksums and the commit (doc/handoff.rst).
 
+Each corner and mode of a Liberty view is written in a session of its own,
+`shift` first, from the SDC without a driving cell: the tile's from its
+final database (flow/views.tcl), the core's from flat timing of its netlist
+with the netlists and SPEF of its eight tiles (flow/sta/views_flat.tcl).
 A view's arcs carry the derates of its corner, so its user sets the derates
 of the view's cell to 1.0, as constraints/dmma_core.*.sdc do for the tile.
-Each output has a late and an early clock-to-output arc, and each arc holds
-in one mode through a `when` condition on `scan_en`. The core's `rst_n`
-carries its path delay plus library setup and is bounded at the user's side
-by the same `set_max_delay -ignore_clock_latency` as in the core's
-constraints. doc/interface.rst, section Timing views, gives the details.
+Each output has a late and an early clock-to-output arc and no pin
+capacitance, and each arc holds in one mode through a `when` condition on
+`scan_en`. The core's `rst_n` carries its path delay plus library setup
+and is bounded at the user's side by the same `set_max_delay
+-ignore_clock_latency` as in the core's constraints. doc/interface.rst,
+section Timing views, gives the details.
 
     make signoff
 
-rebuilds both levels to GDS and views, runs `signoff run --record` on the
-tile and then on the core, and runs the project's own checks on the final
-layouts: clock insertion, skew and clock slew at SS, TT and FF in both modes
-(flow/checks/clock_tree.tcl), SLVT share, tile utilization before the tree
-and at the end, channel widths, west and east pin pairing, flat timing of
-both levels with each tile copy's SPEF in `func` and `shift` at SS and FF
-(flow/sta/flat.tcl), the Liberty views against flat timing at every port
-within 10 ps in `func` and `shift` at SS, TT and FF (flow/sta/views_vs_flat.sh,
-after tests/views/early_arc.tcl), the scan shift simulation, the
-four-state reset simulation and the idle power share of each level. It exits with an
+rebuilds both levels to GDS and views, runs `signoff run --release
+--record` on the tile and then on the core, and runs the project's own
+checks on the final layouts: clock insertion, skew and clock slew at SS,
+TT and FF in both modes (flow/checks/clock_tree.tcl), SLVT share, tile
+utilization before the tree and at the end, channel widths, west and east
+pin pairing on the tile's abstract and its failure on two faulty copies
+(tests/cases/pin_pairing_faults.sh), flat timing of both levels with each
+tile copy's SPEF in `func` and `shift` at SS and FF (flow/sta/flat.tcl),
+the Liberty views against flat timing at every port within 10 ps in `func`
+and `shift` at SS, TT and FF (flow/sta/views_vs_flat.sh, after
+tests/views/early_arc.tcl), the scan shift simulation, the four-state
+reset simulation and the idle power share of each level. It exits with an
 error while any of them fails; signoff/pending lists what is open.
+
+In `shift`, the project's own timing (flat timing, the views and their
+comparison) holds the value of `scan_en` at the scan flops' selects and at
+the tiles' `scan_en` pins and leaves the clock gates' test enables free
+(flow/sta/shift_case.tcl), since OpenSTA passes no rising clock edge
+through a clock gate whose test enable is held at 1. The sign-off command
+reads the `shift` constraints as they are and times those registers
+unaided.
 
 views_vs_flat compares every port except those that neither the view nor
 flat timing times, each for a reason that the check finds and prints in
-its report; a port timed on neither side for no reason found fails it.
+its report; a port timed on neither side for no reason found fails it, as
+does a register clock pin without a clock.
 
 | level | ports | figures | reason |
 |---|---|---|---|
-| both | `scan_en` | setup, hold | held constant by case analysis in both modes |
+| both | `scan_en` | setup, hold | `func`: held at 0 by case analysis; `shift`: held at 1 at the view's pin, while flat timing frees it at the clock gates' test enables only |
 | dmma_core | `rst_n` | hold | bounded by `set_max_delay -ignore_clock_latency`, which has no hold side |
 | dmma_core | `ahb_hreadyout`, `ahb_hresp` | max, min | driven by a tie cell |
 | dmma_core | `cmd_data[63:18]`, `ahb_hwdata[31:2]`, `ahb_haddr[1:0]`, `ahb_htrans[0]` | setup, hold | reach no register or output |
