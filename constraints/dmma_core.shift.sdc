@@ -20,13 +20,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# The tile views carry these derates in every arc, so the tiles are not derated again. The flat
-# netlist has no tile cell, and the list is empty there.
-foreach type {cell_delay cell_check} {
-  set_timing_derate -early 1.0 -$type [get_lib_cells -quiet */dmma_tile]
-  set_timing_derate -late 1.0 -$type [get_lib_cells -quiet */dmma_tile]
-}
-
 # scan_en is held high while the chains shift, which opens every clock gate and selects every scan input
 set_case_analysis 1 [get_ports scan_en]
 

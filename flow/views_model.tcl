@@ -145,9 +145,12 @@ foreach port [all_outputs] {
   dict set loads [get_full_name $port] [sta::capacitance_sta_ui $load]
 }
 
-# The model leaves out the constraints' derates, which its arcs get back below from figures measured
-# with them and without. The user of a view sets its cell's derates to 1.0 (constraints/dmma_core.*.sdc
-# for the tile), so that the arcs are not derated twice.
+# The model leaves out the constraints' derates. A setup or hold arc folds a late data path and an
+# early clock path into one number, which no derate of the view's user can restore, so these arcs get
+# the derates back below from figures measured with them and without; the user's constraints derate
+# no check (they set cell and net delay derates only). A clock-to-output arc is a delay, which the
+# user's cell delay derates of 5% derate as flat timing derates each cell and wire behind it, so it
+# stays without derates. The sign-off tool requires those derates on every cell, the views' included.
 set model $build/views/${design}_${view}_$mode.lib
 write_timing_model -library_name ${design}_$view -cell_name $design $model
 set flat_session [expr {[info exists flat] && $flat}]
@@ -199,13 +202,14 @@ proc with_numbers {line numbers} {
 
 # The model's arcs with the derates put back: setup and hold by the difference of the derated and the
 # plain figure, and a bounded input's setup by its derated figure, without a hold arc, since the bound
-# has none. Clock-to-output tables are anchored at the derated figure at the port's load and scaled
-# about it as the figure is. An early clock-to-output arc follows each late one. Each arc holds in its
+# has none. Clock-to-output tables are moved to the plain figure at the port's load, the late one to
+# the latest and an early one, which follows each late one, to the earliest. Each arc holds in its
 # mode only, by a when condition on scan_en, which STA evaluates under case analysis; with scan_en
 # free both modes' arcs apply. Arcs alike in all else are mapped by OpenSTA onto one, so the early arc
 # differs from the late in its sdf_cond; STA takes the later of the two for max and the earlier for
 # min.
 set adjusted 0
+set placed_outputs 0
 set compared_plain 0
 set off_model {}
 set unmatched {}
@@ -245,16 +249,10 @@ proc check_value {key value} {
 }
 
 proc output_values {key axis values load} {
-  global derated plain
-  lassign [dict get $derated $key] kind figure
-  set plain_figure [lindex [dict get $plain $key] 1]
+  global plain
+  set figure [lindex [dict get $plain $key] 1]
   set anchor [table_value $axis $values $load]
-  if {$kind eq "slack"} {
-    set figure [expr {$anchor + $figure - $plain_figure}]
-    set plain_figure $anchor
-  }
-  set scale [expr {$figure / $plain_figure}]
-  return [lmap value $values {expr {$figure + $scale * ($value - $anchor)}}]
+  return [lmap value $values {expr {$figure + $value - $anchor}}]
 }
 
 # a table of a timing group, for the late arc and the early one
@@ -286,7 +284,7 @@ proc table_arcs {pin type related lines} {
         return [list $lines $lines]
       }
     }
-    incr adjusted 2
+    incr ::placed_outputs 2
     set load [dict get $loads $pin]
     return [lmap key [list $late_key $early_key] {
       lreplace $lines end-1 end-1 [with_numbers $values_line [output_values $key $axis $values $load]]
@@ -430,8 +428,8 @@ close $file
 
 # the plain figures repeat the model's own search, so a difference means the offsets are not its own
 set report [open $build/reports/views_${view}_$mode.rpt w]
-puts $report [format "%s %s %s: %d arcs derated, largest setup or hold offset %.2f ps, %d plain figures within %.4f ps of the model" \
-  $design $view $mode $adjusted $worst_offset $compared_plain [expr {abs($worst_plain)}]]
+puts $report [format "%s %s %s: %d setup and hold arcs derated, largest offset %.2f ps, %d plain figures within %.4f ps of the model; %d clock-to-output arcs without derates" \
+  $design $view $mode $adjusted $worst_offset $compared_plain [expr {abs($worst_plain)}] $placed_outputs]
 if {$flat_session} {
   puts $report "flat session: figures of [join $searched {, }] by path search, of every other port by its slacks with and without the derates"
 }

@@ -7,7 +7,7 @@ corners=${CORNERS:-SS TT FF}
 sta="sta -no_init -no_splash -exit -threads ${THREADS:-4}"
 mkdir -p $out
 
-# the views rely on OpenSTA taking the early clock-to-output arc for min and not derating the view
+# the views rely on OpenSTA taking the early clock-to-output arc for min and derating it as a cell delay
 status=0
 if ! OUT=$out/early_arc $sta tests/views/early_arc.tcl > $out/early_arc.log 2>&1; then
   cat $out/early_arc.log >&2

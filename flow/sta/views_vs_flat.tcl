@@ -77,13 +77,8 @@ if {$mode eq "shift" && $side eq "flat"} {
   hold_scan_selects
 }
 
-# the view carries its corner's derates in every arc, so its cell is not derated again
-if {$side eq "view"} {
-  foreach type {cell_delay cell_check} {
-    set_timing_derate -$type -early 1.0 $cell
-    set_timing_derate -$type -late 1.0 $cell
-  }
-}
+# The view's setup and hold arcs carry its corner's derates, and the constraints derate its
+# clock-to-output arcs as cell delays, as for every cell (flow/views_model.tcl).
 
 # The slack at each port, and in the wrapper the figure of the worst path too: for an input the setup
 # and hold constraint against the clock pin, for an output the clock-to-output delay (clock edges at 0).
