@@ -116,15 +116,16 @@ capacitance is the same at the slow and the fast corner (49.7 pF in the
 core), and only the cells differ between corners.
 
 ``write_timing_model`` writes no derate into a model, so flow/views_model.tcl
-puts the constraints' derates back into every arc: each setup, hold and
-clock-to-output figure is measured with the derates and without, and the
-difference is added to the model's arc. Each output also gets an early
-clock-to-output arc, for hold at the user's side. At the chip level the
-views' cells are therefore not derated again: set their cell delay and
-cell check derates to 1.0, as the core's SDC does for the tile, and keep
-the chip's own derates for its own cells and wires. The internal clock
-latency in the views carries no derate. How each arc is measured is in the
-interface specification, section Timing views.
+puts the constraints' derates back into every setup and hold arc: each
+figure is measured with the derates and without, and the difference is
+added to the model's arc. The clock-to-output arcs stay without derates,
+and each output also gets an early clock-to-output arc, for hold at the
+user's side. At the chip level the 5% cell delay derate applies to the
+views' cells as to every other cell; it derates the clock-to-output arcs as
+flat timing derates the cells and wires behind them, and no cell check
+derate is set, so the setup and hold arcs are taken as they are. The
+internal clock latency in the views carries no derate. How each arc is
+measured is in the interface specification, section Timing views.
 
 Port drivers and loads
 ----------------------
@@ -439,7 +440,7 @@ on the routed database 5_route.odb as follows.
    the core's latest.
 #. Repair slew and capacitance, then hold with 8 ps of margin, with
    ``scan_en`` left free so that shift paths are repaired too. The tile
-   views carry their derates, so their hold checks are taken as they are.
+   views' hold checks carry their derates and are taken as they are.
    A delay chain that serves several groups loses only what each of its
    branches can lose, and the chains below it the rest.
 #. Lock every unchanged cell, legalize the new and resized ones, and

@@ -575,18 +575,16 @@ netlists and extracted wires of its eight tiles (flow/sta/views_flat.tcl),
 so that its paths through the tiles follow the transitions at the tiles'
 pins. ``dmma_core`` is built with the views of ``dmma_tile``.
 
-The arcs of a view carry the on-chip variation derates that the
-constraints set for its corner, 5% early and late on cells and wires, so
-that a path through the view is timed as in flat timing. The user of a view
-sets the derates of the view's cell to 1.0 and keeps its own for its own
-cells and wires. The constraints of ``dmma_core`` do so for ``dmma_tile``:
-
-.. code-block:: tcl
-
-   foreach type {cell_delay cell_check} {
-     set_timing_derate -early 1.0 -$type [get_lib_cells -quiet */dmma_tile]
-     set_timing_derate -late 1.0 -$type [get_lib_cells -quiet */dmma_tile]
-   }
+The setup and hold arcs of a view carry the on-chip variation derates that
+the constraints set for its corner, 5% early and late on cells and wires:
+each folds a late data path and an early clock path into one number, which
+no derate applied later to the view could restore. The clock-to-output arcs
+carry no derate: the user's cell delay derate of 5%, which the sign-off
+command requires on every cell, the views' included, derates them as flat
+timing derates every cell and wire behind them. The user therefore keeps
+its own derates as they are and sets no cell check derate, as the
+constraints of ``dmma_core`` do for ``dmma_tile``: they set cell and net
+delay derates only.
 
 .. list-table::
    :header-rows: 1
@@ -611,9 +609,10 @@ cells and wires. The constraints of ``dmma_core`` do so for ``dmma_tile``:
      - the earliest and the latest clock arrival at the registers in
        ``func``, without derates, as the clock tree is measured
 
-Latest figures carry the late derate and earliest figures the early
-derate; the internal clock latency carries none, and STA does not add it
-to the arcs. An output pin has no capacitance in the view: the model gives
+Setup figures carry the late derate on the data path and the early one on
+the clock path, hold figures the reverse; the clock-to-output figures and
+the internal clock latency carry none, and STA does not add the latency to
+the arcs. An output pin has no capacitance in the view: the model gives
 it that of the block's own net behind the port, which its clock-to-output
 tables carry already, indexed by the external load alone, and STA would
 count it again as load. The early clock-to-output arc differs from the late one only in its

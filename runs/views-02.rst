@@ -124,6 +124,28 @@ scales it by the late derate as before. The latency does not enter the
 views' arcs: views_vs_flat on the tile gave the same 1.8 ps with either.
 core-15 was then built again on those views.
 
+Derates on the views' cells
+---------------------------
+
+views-01 derated every arc of a view and had its user set the view cell's
+derates to 1.0 (constraints/dmma_core.*.sdc). The sign-off command's
+``sdc`` check requires a derate of 5% on every cell and failed on that
+setting in CI (``signoff run --early`` of the core):
+
+.. code-block:: text
+
+   fail derate/func: dmma_tile -early, dmma_tile -late: under 5% (depth-based derates need timing.depth_derates)
+   fail derate/shift: dmma_tile -early, dmma_tile -late: under 5% (depth-based derates need timing.depth_derates)
+
+A clock-to-output arc is a sum of cell and wire delays, each derated by the
+same 5% in flat timing, so the user's cell delay derate on the plain arc
+gives the flat figure. A setup or hold arc folds a late data path and an
+early clock path into one number, which no derate of the user's restores,
+and the constraints set no cell check derate. The views therefore carry the
+derates in their setup and hold arcs only, and the core's constraints derate
+the tile cells as every other cell. views_vs_flat times the view's wrapper
+under the constraints' derates as they are.
+
 Failing input
 -------------
 

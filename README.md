@@ -129,10 +129,11 @@ Each corner and mode of a Liberty view is written in a session of its own,
 `shift` first, from the SDC without a driving cell: the tile's from its
 final database (flow/views.tcl), the core's from flat timing of its netlist
 with the netlists and SPEF of its eight tiles (flow/sta/views_flat.tcl).
-A view's arcs carry the derates of its corner, so its user sets the derates
-of the view's cell to 1.0, as constraints/dmma_core.*.sdc do for the tile.
-Each output has a late and an early clock-to-output arc and no pin
-capacitance, and each arc holds in one mode through a `when` condition on
+A view's setup and hold arcs carry the derates of its corner, and its
+clock-to-output arcs take the user's cell delay derates, as every cell
+does, so the user keeps its derates as they are (constraints/dmma_core.*.sdc
+for the tile). Each output has a late and an early clock-to-output arc and
+no pin capacitance, and each arc holds in one mode through a `when` condition on
 `scan_en`. The core's `rst_n` carries its path delay plus library setup
 and is bounded at the user's side by the same `set_max_delay
 -ignore_clock_latency` as in the core's constraints. doc/interface.rst,
