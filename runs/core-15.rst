@@ -6,7 +6,7 @@ the views' hold constraints 12% larger to make up for it. This run builds the co
 (runs/tile-11.rst) with the views of views-02 (derates in the arcs, early clock-to-output arcs,
 no output pin capacitance, internal latency without derates), without the 12% derate in the
 clock, route and ECO stages, and with the leaf stitching of the scan chains shared by both
-levels in flow/lib/scan.tcl. It took four builds.
+levels in flow/lib/scan.tcl. It took five builds.
 
 Builds
 ------
@@ -39,6 +39,12 @@ Builds
    * - core-15d
      - as core-15b
      - as core-15c, the tile branch's nodes at their children's mean again
+     - stopped during routing: the sign-off command's ``sdc`` check failed on the constraints'
+       derate of 1.0 on the tile cells (runs/views-02.rst, section Derates on the views' cells)
+   * - core-15e
+     - setup and hold arcs with derates, clock-to-output arcs without; the core's constraints
+       derate the tile cells as every cell
+     - as core-15d
      - see Results
 
 core-15a: the ECO stage compares late arrivals and puts the tile registers at the tile pin's
@@ -65,4 +71,6 @@ padding the core's registers sat at 642.9 ps (middle of their range) instead of 
 stage against 2,420. The same rule moved the nodes of the tile branch, the tree that feeds the
 eight tile clock pins without padding, and unbalanced it: the tile pins spread over 77 ps, and
 the west tile's registers set the insertion. core-15d keeps the rule for the register trees and
-the mean for the tile branch.
+the mean for the tile branch. core-15e, the build signed off, has the same clock stage as
+core-15d on the views and constraints of views-02; its clock stage put the core's registers at
+619.9 ps (middle of their range) with 389 delay buffers and the tile branch at 3 delay stages.
