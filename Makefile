@@ -193,6 +193,21 @@ idle_power:
 signoff:
 	bash flow/signoff.sh
 
+# the release run of both levels on the layouts that make signoff judged: nothing may be open, and
+# each figure lies within 2% of the one that make signoff recorded in runs/signoff.csv
+.PHONY: release
+release:
+	mkdir -p build/release
+	signoff run signoff/dmma_tile.toml --release -j 6 --out build/signoff/release_dmma_tile > build/release/dmma_tile.log 2>&1 & \
+	signoff run signoff/dmma_core.toml --release -j 6 --out build/signoff/release_dmma_core > build/release/dmma_core.log 2>&1 & \
+	wait; \
+	status=0; \
+	for level in dmma_tile dmma_core; do \
+	  tail -n 1 build/release/$$level.log; \
+	  grep -q "^SIGNOFF PASS" build/release/$$level.log || status=1; \
+	done; \
+	exit $$status
+
 # feed points for the core's static IR analysis, from its power grid
 signoff/dmma_core.ir_sources.toml: build/dmma_core/2_floorplan.odb flow/power/ir_sources.tcl
 	DB=$< openroad -no_init -no_splash -exit -log build/dmma_core/logs/ir_sources.log flow/power/ir_sources.tcl > /dev/null

@@ -20,10 +20,11 @@ start() {
   pids+=($!)
 }
 
-# the release run: signoff gives PASS with exit 0, an open item fails it, and PARTIAL is not signed off
+# signoff gives PASS with exit 0; OPEN and PARTIAL are not signed off. The run records its figures in
+# runs/signoff.csv, against which the release run (make release) compares them.
 verdict() {
   local name=$1
-  signoff run signoff/$name.toml --release --record -j 6 --out build/signoff/$name
+  signoff run signoff/$name.toml --record -j 6 --out build/signoff/$name
   grep -q "^SIGNOFF PASS" "$out/signoff_$name.log"
 }
 
