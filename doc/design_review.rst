@@ -81,13 +81,13 @@ Every bench run named above passes on the RTL (``signoff run --only
 bench`` on both levels), the model test suite passes (91 tests), and the
 tile unit test passes with its assertions enabled (5,496 results, none of
 the five assertions fired). R7 now rests on the routed tile: sign-off reads
-+56.0 ps of setup at SS (runs/tile-10.rst), and flat timing of both levels
-+56.0 ps at SS (runs/core-13.rst). R9 is recorded in runs/tile-05.rst
++68.0 ps of setup at SS (tile-11), and flat timing of both levels +68.0 ps
+at SS (core-15e, runs/core-15.rst). R9 is recorded in runs/tile-05.rst
 (``BQ_DEPTH`` 4). R10 was measured on a trial tree (runs/tile-07.rst, 2.2%)
 and again on the final tile netlist, 2.0% of full load (runs/core-09.rst), so
-no per-tile gate is added. The core with its eight tiles draws 6.3% of
-full load in idle at SS (core-14b, method in runs/power-01.rst). Its top's
-own standard cells draw 39.4%, most of it in the clock distribution above the gates. The tile assertions are immediate assertions,
+no per-tile gate is added. The core with its eight tiles draws 6.5% of
+full load in idle at SS (core-15e, method in runs/power-01.rst). Its top's
+own standard cells draw 40.2%, most of it in the clock distribution above the gates. The tile assertions are immediate assertions,
 which Verilator evaluates in the bench runs too, and none fired there. They
 fired in the core's gate-level runs from a random start, before reset had
 reached the tiles (runs/core-08.rst); the bench now holds assertions until

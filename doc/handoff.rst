@@ -9,10 +9,9 @@ specification. This manual describes the views that the chip-level team
 receives, how they were made, and what the core expects from its
 surroundings.
 
-Unless a figure names another run, the figures below are of run core-13b
-(commit 8e9fbd1) for the core and run tile-10 (commit 8cccfd4) for the
-tile, whose records are in runs/. The clock figures and the ECO stage are
-those of core-14b (commit 6def3c3), the current build of the core.
+Unless a figure names another run, the figures below are of run core-15e
+for the core and run tile-11 for the tile, both judged in one ``make
+signoff`` at commit 47183d4, whose records are in runs/.
 
 Views
 -----
@@ -77,8 +76,9 @@ reads the text views of each level back in OpenROAD
 against the kit and the tile's views, and the SPEF. The netlist with power
 pins and the SDC files are not read back.
 
-``make handoff`` was run on the build of runs tile-10 and core-13b, where no
-flow stage was out of date. It has not been run from a clean checkout.
+``make handoff`` was run on the build of runs tile-11 and core-15e, at a
+checkout without local changes, where no flow stage was out of date; it did
+not rebuild the levels from an empty build folder.
 
 Corners and margins
 -------------------
@@ -162,9 +162,10 @@ every output delay.
 
 .. note::
 
-   Mean clock arrival at the port registers, from the sign-off run of
-   core-13b (the tile's run in the same ``make signoff``). These figures
-   will be updated from the final sign-off run.
+   Mean clock arrival at the port registers of the final databases of
+   tile-11 and core-15e, by flow/sta/mean_arrival.tcl, which calls the
+   same ``mean_clock_arrival`` as the SDC files
+   (runs/excerpts/core-15_mean_arrival.txt).
 
 .. list-table::
    :header-rows: 1
@@ -176,19 +177,19 @@ every output delay.
      - FF
    * - ``dmma_core``
      - ``clk``
-     - 556.7 ps
-     - 414.2 ps
-     - 332.4 ps
+     - 538.8 ps
+     - 398.3 ps
+     - 317.5 ps
    * - ``dmma_core``
      - ``hclk``
-     - 125.1 ps
+     - 125.0 ps
      - 89.5 ps
-     - 69.7 ps
+     - 69.8 ps
    * - ``dmma_tile``
      - ``clk``
-     - 272.8 ps
-     - 198.7 ps
-     - 157.7 ps
+     - 272.5 ps
+     - 198.5 ps
+     - 157.3 ps
 
 Clocks at the pins
 ------------------
@@ -201,9 +202,9 @@ are built from the clock pins and are complete. No clock leaves the core.
 .. note::
 
    Insertion delay and skew from the clock pins, without OCV derates, from
-   flow/checks/clock_tree.tcl (runs/excerpts/core-14_clock_tree.txt for
-   the core, run core-14b, and runs/tile-10.rst). These figures will be updated from the final
-   sign-off run.
+   flow/checks/clock_tree.tcl in the ``make signoff`` of tile-11 and
+   core-15e (runs/excerpts/core-15_clock_tree.txt and
+   runs/excerpts/tile-11_clock_tree.txt).
 
 .. list-table::
    :header-rows: 1
@@ -217,55 +218,57 @@ are built from the clock pins and are complete. No clock leaves the core.
    * - ``dmma_core``
      - ``clk``
      - SS
-     - 501.0 ps
-     - 581.5 ps
-     - 80.5 ps
+     - 508.9 ps
+     - 576.2 ps
+     - 67.3 ps
    * - ``dmma_core``
      - ``clk``
      - TT
-     - 375.9 ps
-     - 433.6 ps
-     - 57.7 ps
+     - 372.0 ps
+     - 431.8 ps
+     - 59.7 ps
    * - ``dmma_core``
      - ``clk``
      - FF
-     - 304.4 ps
-     - 349.4 ps
-     - 45.1 ps
+     - 288.4 ps
+     - 351.3 ps
+     - 62.9 ps
    * - ``dmma_core``
      - ``hclk``
      - SS
      - 120.4 ps
-     - 133.1 ps
-     - 12.7 ps
+     - 133.4 ps
+     - 13.0 ps
    * - ``dmma_tile``
      - ``clk``
      - SS
-     - 257.0 ps
-     - 302.9 ps
-     - 45.9 ps
+     - 256.2 ps
+     - 302.2 ps
+     - 46.0 ps
    * - ``dmma_tile``
      - ``clk``
      - TT
-     - 186.2 ps
-     - 220.6 ps
-     - 34.3 ps
+     - 185.7 ps
+     - 222.0 ps
+     - 36.2 ps
    * - ``dmma_tile``
      - ``clk``
      - FF
-     - 147.0 ps
-     - 175.2 ps
-     - 28.2 ps
+     - 146.3 ps
+     - 177.9 ps
+     - 31.6 ps
 
 The core's figures include the tiles' registers, reached through the tile
-clock pins at 298.8 to 311.2 ps at SS. The tile's own figures are measured
+clock pins at 304.5 to 311.8 ps at SS. The tile's own figures are measured
 from its ``clk`` port with the BUFx4 driver of its SDC. Its SS view gives
-204.8 to 262.3 ps as the internal latency from the pin.
+204.4 to 261.9 ps as the internal latency from the pin.
 
-The worst clock transition is 40.2 ps at TT in the core (sign-off ``clocks``
-check, limit 60 ps) and 51.3 ps at SS at ``u_tile_0/clk``. In the tile it
-is 51.1 ps at TT and 72.6 ps at SS at the root buffer's input, behind the
-BUFx4 driver of its SDC.
+The worst clock transition is 46.3 ps at TT in the core (sign-off ``clocks``
+check, limit 60 ps) and 55.8 ps at SS, at a register of ``u_spine_3``. In
+the tile it is 24.5 ps at TT at a register (sign-off); the project's check,
+which also reads the nets between clock buffers, reports 56.6 ps at TT and
+70.6 ps at SS at the root buffer's input, behind the BUFx4 driver of its
+SDC.
 
 The integrator must provide:
 
@@ -277,9 +280,9 @@ The integrator must provide:
   budgets that allow for the difference;
 * for a design that places ``dmma_tile`` itself, clock pins of neighbouring
   tiles within the skew that the A and drain pass paths allow. In the core
-  they are within 12.4 ps at SS, and flat timing leaves at least 244.7 ps
-  of setup at SS and 14.0 ps of hold at FF on the paths into and out of
-  the tiles (runs/excerpts/core-13_flat.txt).
+  they are within 7.3 ps at SS, and flat timing leaves at least 190.1 ps
+  of setup at SS and 8.5 ps of hold at FF on the paths into and out of
+  the tiles (runs/excerpts/core-15_flat.txt).
 
 Resets
 ------
@@ -350,20 +353,14 @@ or test protocol file. The chain order is that of the final netlist.
      - 450 ps input, 800 ps output
 
 The shift simulation (flow/scan/shift_sim.sh) passes every chain on the
-final netlists, 4 in the tile and 40 in the core (core-12, and again in the
-``make signoff`` of core-13b). The floorplan check (``make check_floorplan``
+final netlists, 4 in the tile and 40 in the core, in the ``make signoff``
+of tile-11 and core-15e. The floorplan check (``make check_floorplan``
 with ``PLACED_DB`` set to the final database) holds on the final databases
-of tile-10 and core-13b: the chains, pin sides, pin pairs, macro
+of tile-11 and core-15e: the chains, pin sides, pin pairs, macro
 orientations and the tile row are as planned.
 
 Power
 -----
-
-.. note::
-
-   Power and IR figures of core-13b; the tile's IR drop is from its
-   sign-off run in the same ``make signoff``. These figures will be
-   updated from the final sign-off run.
 
 Power is computed by the sign-off ``power`` check at TT on the sustained
 workload of the testbench (8,419 ns, clocks at their ``func`` periods),
@@ -375,27 +372,27 @@ left out.
 
    * - part
      - power at TT
-   * - core's own standard cells (clock 2.27, sequential 1.30,
-       combinational 1.83 mW)
-     - 5.4 mW
-   * - eight tiles, each at the 8.674 mW of the tile's run
-     - 69.4 mW
+   * - core's own standard cells (clock 2.05, sequential 1.32,
+       combinational 1.67 mW)
+     - 5.0 mW
+   * - eight tiles, each at the 8.475 mW of the tile's run
+     - 67.8 mW
    * - ten SRAMs, the rest of the macro power
      - 83.0 mW
    * - ``dmma_core`` in all
-     - 157.8 mW
+     - 155.8 mW
 
 The SRAM figure rests on the kit's abstract SRAM model and on the 6 mW per
 SRAM that signoff/dmma_core.limits.toml states, so it is an estimate.
 
-In idle, with the clocks running, the tile's standard cells draw 2.0% of
-their full load (0.287 of 14.027 mW, flow/power/idle_power.sh), and the
-core's own standard cells 38.3% (2.786 of 7.272 mW,
-flow/power/idle_power_core.sh), against the specification's 15%. The
-clock distribution above the core's clock gates keeps running in idle and
-draws 1.830 mW of the core's 2.786 mW. The idle figures leave out the
-SRAMs, and the core's measurement plays back the tiles' recorded RTL
-outputs instead of simulating the tiles.
+In idle, with the clocks running, all standard cells of the core and its
+eight tiles draw 6.5% of their full load at SS (6.137 of 94.764 mW) and
+4.2% at TT, against the specification's 15%
+(flow/power/idle_power_core.sh, the tile netlists replayed with their
+recorded ports). The core's own standard cells draw 40.2% at SS, most of
+it in the clock distribution above the gates (1.303 of 2.268 mW); the tile
+alone draws 2.2% at TT (flow/power/idle_power.sh). The idle figures leave
+out the SRAMs.
 
 The static IR drop is analysed at TT with 6 mW per SRAM, as
 signoff/dmma_core.limits.toml states. The core is fed at 100 points on its
@@ -411,14 +408,14 @@ is fed over its 29 supply pin shapes on M6.
      - sum
      - limit
    * - VDD
-     - 1.71%, at ``clkbuf_long_1``
+     - 1.62%, at ``clkbuf_clk_0_1_0_1_0``
      - 0.12%
-     - 1.83%
+     - 1.74%
      - 3%
    * - VSS
-     - 1.55%, at ``u_bank_a1.u_ram``
-     - 0.18%
-     - 1.73%
+     - 1.54%, at ``u_bank_a1.u_ram``
+     - 0.16%
+     - 1.70%
      - 3%
 
 The chip grid must feed the core's M9 straps at least as densely as the
@@ -454,10 +451,11 @@ on the routed database 5_route.odb as follows.
    more times.
 #. Save 5_eco.odb, from which ``make final`` builds the final views.
 
-On core-14b the stage took out 17 delay stages, added 304 hold buffers and
-routed 619 nets again in its first round. The extraction then read hold at
-FF 7.7 ps short, and a second round added 42 buffers and routed 112 nets
-again; the third extraction read +2.4 ps. No router violation remained.
+On core-15e the stage took out 8 delay stages, added hold buffers and
+routed 1,237 nets again in its first round. The extraction then read hold
+at FF 7.2 ps short, and a second round repaired it; the third extraction
+read +2.7 ps. The stage added 714 hold buffers in all, and no router
+violation remained.
 
 The tile has no ECO stage. The repository holds no ECO beyond this stage.
 A later change would follow the same pattern: the RTL and scripts of the
@@ -470,13 +468,8 @@ frozen.
 Open items and weaknesses
 -------------------------
 
-.. note::
-
-   Figures of core-13b and tile-10. This list will be updated from the
-   final sign-off run and signoff/pending.
-
-The design is SIGNOFF PASS at both levels, but two of the project's own
-checks still miss their targets (signoff/pending).
+Both levels are SIGNOFF PASS, every check of the project's own passes, and
+signoff/pending is empty. What the integrator should know:
 
 .. list-table::
    :header-rows: 1
@@ -485,18 +478,12 @@ checks still miss their targets (signoff/pending).
    * - item
      - figure
      - effect on integration
-   * - Liberty views against flat timing (target 10 ps)
-     - The tile's views are up to 32.7 ps more optimistic than flat timing
-       (``dr_in_tag[0]`` setup at SS). The core's other ports differ by up
-       to 49.5 ps (``ld_valid`` setup at SS), and ``rst_n`` by 518.8 ps
-       under its ``-ignore_clock_latency`` bound.
-     - Timing with the views is optimistic at the ports. Time the core
-       flat with the netlists and SPEF of both levels (as flow/sta/flat.tcl
-       does), or keep that much margin at its ports.
-   * - idle power of the core's own standard cells (target 15%)
-     - 38.3%
-     - The core's own standard cells draw about 2.8 mW in idle, besides
-       the SRAMs and tiles.
+   * - tile views and transitions
+     - The tile's views follow no input or clock transition. The core's
+       views come from flat timing and agree with it within 0.05 ps; the
+       tile's agree with flat timing of the tile within 1.8 ps.
+     - A design that places ``dmma_tile`` itself and drives its pins with
+       slow edges should time it flat.
    * - SRAM views
      - The kit's ``fakeram_256x64`` has an abstract, one typical Liberty
        model and no layout.
@@ -509,10 +496,10 @@ checks still miss their targets (signoff/pending).
      - The SDC files source /opt/signoff/sdc.tcl.
      - See the section on port drivers and loads.
    * - hold margin
-     - +6.4 ps at FF with the views, +5.3 ps in flat timing (``func`` FF)
+     - +3.6 ps at FF with the views and in flat timing
      - Little room for a later clock edge at the receiving registers.
    * - static IR drop
-     - 1.71% against 2% in the core, worst at a clock repeater
+     - 1.62% against 2% in the core, worst at a clock buffer
      - A chip grid sparser than the analysed feed points can exceed the
        core's share.
    * - clock routing

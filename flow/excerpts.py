@@ -100,7 +100,7 @@ def views_vs_flat(level):
         rows = []
         for line in text:
             fields = line.split()
-            if len(fields) >= 5 and re.match(r"-?[0-9.]+$", fields[4]):
+            if not line.startswith("views_vs_flat ") and len(fields) >= 5 and re.match(r"-?[0-9.]+$", fields[4]):
                 rows.append((abs(float(fields[4])), line.rstrip()))
         rows.sort(key=lambda row: -row[0])
         lines += ["", "## " + path, text[0], "largest differences:"] + [row[1] for row in rows[:5]]

@@ -18,30 +18,30 @@ Builds
      - tile views
      - core clock
      - result
-   * - core-15a
+   * - core-15a (fe6f69e)
      - internal latency with derates
      - as core-14b
      - final stage setup +102.3 ps at SS, hold +5.5 ps at FF; the clock tree check read
        612.5 ps of insertion and 98.0 ps of skew at SS, the latest sink a tile register
-   * - core-15b
+   * - core-15b (58d076d)
      - internal latency without derates, ECO scaling it by the late derate again
      - as core-14b
      - final stage setup +76.4 ps, hold +3.2 ps; the clock tree check read 627.8 ps of
        insertion and 123.6 ps of skew at SS, the latest sink
        ``u_gather.g_word[3].value[0]``
-   * - core-15c
+   * - core-15c (1cbd370)
      - as core-15b
      - tree nodes at the point of their children's box nearest the parent, the tile branch
        included
      - final stage setup +133.3 ps at SS, hold +4.4 ps at FF; the clock tree check read
        642.1 ps of insertion and 134.9 ps of skew at SS, the tile pins spread from 302.8 to
        380.2 ps
-   * - core-15d
+   * - core-15d (00888dd)
      - as core-15b
      - as core-15c, the tile branch's nodes at their children's mean again
      - stopped during routing: the sign-off command's ``sdc`` check failed on the constraints'
        derate of 1.0 on the tile cells (runs/views-02.rst, section Derates on the views' cells)
-   * - core-15e
+   * - core-15e (fdd23f1, judged at 47183d4)
      - setup and hold arcs with derates, clock-to-output arcs without; the core's constraints
        derate the tile cells as every cell
      - as core-15d
@@ -74,3 +74,74 @@ the west tile's registers set the insertion. core-15d keeps the rule for the reg
 the mean for the tile branch. core-15e, the build signed off, has the same clock stage as
 core-15d on the views and constraints of views-02; its clock stage put the core's registers at
 619.9 ps (middle of their range) with 389 delay buffers and the tile branch at 3 delay stages.
+
+Results
+-------
+
+``make signoff`` at commit 47183d4 judged tile-11 and core-15e: SIGNOFF PASS on both levels, the
+tile with 27 checks and the core with 29, both die-area goals included, and all 21 of the
+project's own checks passed (runs/excerpts/core-15_signoff.txt, tile-11_signoff.txt). The core's
+sign-off figures: setup +91.2 ps at SS, hold +3.6 ps at FF, +13.8 ps at TT and +24.5 ps at SS,
+clock slew 46.3 ps at TT, port skew 26.7 ps, static drop 1.62% on VDD and 1.54% on VSS, 155.8 mW
+on the workload at TT, 112,243 um2 of die, coverage 100% of lines and 98.5% of branches, mutants
+29 of 30 and 18 of 20. The core with its eight tiles idles at 6.5% of full load at SS (4.2% at
+TT), its own cells at 40.2%.
+
+.. code-block:: text
+
+   stage          hold buffers   other
+   clock              2,538      389 delay buffers, 748 leaf crossings in the chains (3,102 before)
+   route                794      global route without overflow
+   ECO, two rounds      714      8 delay stages removed and 1,237 nets routed again in round 1;
+                                 hold at FF -7.2 ps on the extracted wires after it, +2.7 ps
+                                 after round 2
+   final              4,046      18,283 cells without fill and taps
+
+Buffers are counted by name in the databases (flow/sta/hold_buffers.tcl on 4_cts.odb,
+5_route.odb and 5_eco.odb); the repair's own messages undercount them, as before. The core
+holds 424 more hold buffers than core-14b. Which paths the additional ones serve was not
+analysed; the tile views now give an early clock-to-output arc, which core-14b's views lacked,
+and no longer take their hold constraints 12% larger, which act in opposite directions.
+
+.. code-block:: text
+
+   clock tree at SS, TT, FF (flow/checks/clock_tree.tcl, no derates)
+   corner  earliest   latest    skew
+   SS       508.9     576.2     67.3
+   TT       372.0     431.8     59.7
+   FF       288.4     351.3     62.9
+
+   flat timing (flow/sta/flat.tcl), every register clocked in shift
+                                          setup WNS   hold WNS
+   func SS                                   68.0       24.5
+   func FF                                  315.9        3.6
+   shift SS                                 779.6       24.5
+   shift FF                                 965.3        3.6
+
+Views against flat timing (flow/sta/views_vs_flat.sh, every port in ``func`` and ``shift``):
+
+.. code-block:: text
+
+   level      mode    SS       TT       FF      figures
+   dmma_tile  both    1.8      1.4      1.1     710 a corner and mode
+   dmma_core  both    0.0      0.0      0.0     1,337 a corner and mode (each under 0.05 ps)
+
+The core's views come from flat timing, so their agreement shows that the model, its derates
+and its tables reproduce that timing at the ports; the tile's come from OpenROAD's timing of its
+database.
+
+The excerpts are in runs/excerpts/core-15_*.txt and tile-11_*.txt (flow/excerpts.py: sign-off
+lines, worst setup and hold path of each mode and corner, clock tree, views against flat timing,
+congestion after global route, buffer counts, and for the core flat timing), with the mean
+clock arrivals in runs/excerpts/core-15_mean_arrival.txt; the picture is
+runs/dmma_core_final.png.
+
+What was not checked
+--------------------
+
+* The core-15b and core-15c figures come from one-off runs of flow/checks/clock_tree.tcl on
+  those databases, which were not kept.
+* Which paths the 424 additional hold buffers serve was not analysed.
+* The idle stimulus is the bench's, which keeps the command, load and AHB-Lite data changing in
+  idle (runs/power-01.rst).
+* ``make release`` ran the release bars on the same databases after this run; see the README.

@@ -29,3 +29,10 @@ core-14b,dmma_core,final,112.9,0.0,4.6,0,0,2722.4,"6def3c3 (make signoff, tile-1
 tile-11,dmma_tile,final,68.0,0.0,6.0,0,0,4392.4,"8ec719d: SIGNOFF PASS (26); chains stitched again by clock leaf (2,074 to 411 leaf crossings), hold margins 8 ps with the HB cells: 437 HB4xp67 instead of 3,767 BUFx2, 58.81% final; registers over 40 um from their leaf on copies of its buffer after a first run failed clock slew at TT (61.3 ps); detailed route 31 min"
 views-01,dmma_tile,views,,,,,,,"c2ecab2 on tile-10: views with derates, early clock-to-output arcs and per-mode arcs; views_vs_flat func 0.6 ps at SS, TT and FF (from 32.7, 24.0, 19.5 ps); shift fails, 2,638 of 2,668 register clock pins without a clock"
 views-01,dmma_core,views,,,,,,,"c2ecab2 on core-13b with the new tile views: views_vs_flat func 14.3 / 10.0 / 8.1 ps at SS / TT / FF (from 518.8 / 389.2 / 313.2 ps on rst_n), 30 scan figures over 10 ps at SS and 1 at TT; shift 1.9 ps on 55 figures, 25,233 of 25,728 register clock pins without a clock"
+views-02,dmma_tile,views,,,,,,,"fe6f69e to fdd23f1 on tile-11: every register clocked in shift (scan selects held instead of scan_en); output pins without capacitance; internal latency without derates; clock-to-output arcs without derates (sign-off sdc check requires 5% on every cell); views_vs_flat 1.8 / 1.4 / 1.1 ps at SS / TT / FF in both modes"
+views-02,dmma_core,views,,,,,,,"core views from flat timing (flow/sta/views_flat.tcl); on core-14b with tile-11: 41 scan_out figures off by up to 33.7 ps from output pin capacitance, 0.0 ps after; on core-15e under 0.05 ps at every corner and mode"
+core-15a,dmma_core,final,102.3,0.0,5.5,0,not judged,,"fe6f69e: tile views with derated internal latency; final-stage figures; clock tree check 612.5 ps insertion, 98.0 ps skew at SS (ECO's tile floor one stage short)"
+core-15b,dmma_core,final,76.4,0.0,3.2,0,not judged,,"58d076d, latency without derates: final-stage figures; clock tree check 627.8 ps insertion, 123.6 ps skew at SS: tree node at its children's mean sent the branch to the north-east gather gates 68 um south-west and back"
+core-15c,dmma_core,final,133.3,0.0,4.4,0,not judged,,"1cbd370: tree nodes towards their parent; final-stage figures; clock tree check 642.1 ps, 134.9 ps at SS: the tile branch unbalanced (tile pins 302.8 to 380.2 ps)"
+core-15d,dmma_core,route,,,,,,,"00888dd: tile branch at its children's mean again; stopped in routing when the sign-off sdc check failed on the tile cells' derate of 1.0"
+core-15e,dmma_core,final,91.2,0.0,3.6,0,0,2754.6,"47183d4 (make signoff, tile-11): SIGNOFF PASS (29), tile PASS (27), 21 of 21 own checks pass, pending empty; insertion 576.2 ps, skew 67.3 ps at SS; 4,046 hold buffers; flat setup +68.0 ps SS, hold +3.6 ps FF; views_vs_flat under 0.05 ps; idle 6.5% at SS"

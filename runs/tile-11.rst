@@ -254,3 +254,18 @@ clock check reports its worst clock slew at TT as 56.6 ps at the input of
 clock buffers, which sign-off does not limit, and the check reports it
 without a limit. The HB cells passed routing and the DRC deck, which sampled
 36 of the die's 96 windows, as in tile-10.
+
+In make signoff at 47183d4
+--------------------------
+
+The same tile databases were judged again by ``make signoff`` at commit
+47183d4, with the views written anew (runs/views-02.rst) and the core built
+on them (core-15e, runs/core-15.rst). ``signoff run signoff/dmma_tile.toml
+--record`` gave SIGNOFF PASS with 27 checks: setup +68.0 ps at SS, hold
++6.0 ps at FF, +14.4 ps at TT and +27.6 ps at SS, clock slew 24.5 ps at TT,
+port skew 22.4 ps at SS, static drop 0.12% on VDD and 0.16% on VSS, 8.475
+mW on the workload at TT, coverage 100% of lines and 95.3% of branches,
+mutants 30 of 30 and 17 of 20 (control), gate-level runs 22 of 22
+(runs/excerpts/tile-11_signoff.txt). The views against flat timing agree
+within 1.8 ps at SS, 1.4 ps at TT and 1.1 ps at FF in both modes
+(runs/excerpts/tile-11_views_vs_flat.txt).

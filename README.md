@@ -10,10 +10,10 @@ gather and an AHB-Lite slave. A step takes 256 cycles, back to back.
 
 <img src="runs/dmma_tile_final.png" alt="dmma_tile, routed" width="120">
 
-`dmma_tile` routed (run tile-10), 51.4 x 155.3 um, with its A and
+`dmma_tile` routed (run tile-11), 51.4 x 155.3 um, with its A and
 drain pins on the west and east edges and its feeder, clock, reset and scan
 pins on the south edge. The core's picture is runs/dmma_core_final.png
-(run core-14b). In both, flow/layout_image.py draws scan flops blue, clock
+(run core-15e). In both, flow/layout_image.py draws scan flops blue, clock
 gates red, buffers and inverters (hold buffers included) orange, other
 logic grey, the routed clock nets pink and the pins green, and leaves out
 fill, decap and tap cells. The core's tiles are blue-grey boxes and its
@@ -22,50 +22,41 @@ version of the script (runs/tile-02.rst).
 
 ## Status
 
-The flow of this commit has not been signed off as a whole yet: the tile
-is now built as tile-11 (chains by clock leaf, the kit's hold cells), the
-Liberty views as in runs/views-02.rst, and the core on them without the
-12% hold derate and with the clock changes of runs/core-15.rst, whose
-final build was running when this was written. The figures below are
-those of the earlier builds named in each row.
-
-Both levels were routed to GDS and both were SIGNOFF PASS in one `make
-signoff` at commit 6def3c3 (core-14b): `signoff run signoff/dmma_tile.toml`
-on the tile-10 databases with 27 checks and `signoff run
-signoff/dmma_core.toml` with 29, both die-area goals included. Of the
-project's own checks in the same run, 19 pass and one misses, listed in
-signoff/pending: the Liberty views against flat timing (up to 32.7 ps at
-the tile's ports, 534.2 ps on the core's rst_n). The design as a whole is
-therefore not yet signed off against every target of the specification.
-RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
+Both levels are routed to GDS and both are SIGNOFF PASS in one `make
+signoff` at commit 47183d4 (tile-11, core-15e): `signoff run
+signoff/dmma_tile.toml --record` with 27 checks and `signoff run
+signoff/dmma_core.toml --record` with 29, both die-area goals
+included. The release run of both levels on the same layouts, `make release` (`signoff run --release`), @@RELSTATE@@ Of the project's own checks in the same run,
+all 21 pass (make signoff: 21 passed, 0 failed), and signoff/pending is empty. RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
 Implementation status): an RTL change from then on names its reason, a
-report, a review finding or a failing test, in its commit message.
+report, a review finding or a failing test, in its commit message. No RTL
+changed since.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 256 cycles a step at most | 256 (`FIGURE step_cycles`, sign-off goal) | core-12 | e0752ac |
-| results against the model | bit-exact | every bench run passes on both levels (bench, 14 and 15 items), 5,496 tile unit checks, 91 model tests | tile-10, core-12 | e0752ac |
-| gate-level runs | pass on the synthesized and final netlists | tile passes (22 of 22); core passes (22 of 22) | tile-10, core-12 | e0752ac |
-| coverage, all runs | 90% of lines and branches | tile 100% / 95.3%, core 100% / 98.5% | tile-10, core-12 | e0752ac |
-| mutants, all modules / control | 85% / 70% | tile 30 of 30 / 17 of 20, core 29 of 30 / 18 of 20 | tile-10, core-12 | e0752ac |
-| tile size | 26,000 cells planned | 34,688 synthesized, 36,617 final without fill | tile-10 | 8cccfd4 |
-| core size | 14,000 cells planned | 11,539 synthesized, 17,832 final with the trees and hold buffers, without fill and taps | core-14b | 6def3c3 |
-| setup slack at SS | not negative | tile +56.0 ps; core +112.9 ps with the tile views, +56.0 ps flat | tile-10, core-14b | 6def3c3 |
-| hold slack | not negative | tile +7.3 ps; core +4.6 ps at FF, +14.7 ps at TT, +24.7 ps at SS; flat +1.7 ps at func FF | tile-10, core-14b | 6def3c3 |
-| tile insertion and skew | 350 ps (plan 300), 80 ps (plan 60) at SS | 302.9 ps, 45.9 ps | tile-10 | 8cccfd4 |
-| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 581.5 ps, 80.5 ps at SS (57.7 ps at TT, 45.1 ps at FF) | core-14b | 6def3c3 |
-| clock slew | 60 ps at TT (sign-off) | tile passes; core 40.7 ps | tile-10, core-14b | 6def3c3 |
-| tile utilization and aspect | 58%, 3:1 | 58.6% at floorplan, 61.9% final, 51.408 x 155.250 um | tile-10 | 8cccfd4 |
-| channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | core-12 | e0752ac |
-| west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF; the check fails on copies with one east pin moved by one track or to M5 (tests/cases/pin_pairing_faults.sh, runs/excerpts/pin_pairing_faults.txt) | core-14b | 6def3c3 |
-| SLVT share | 35% per block at most | tile 2.7%, core 0.4% | core-12 | e0752ac |
-| idle standard-cell power | 15% of full load at most | core with its eight tiles 6.3% at SS (4.0% at TT), the top's own cells 39.4% at SS; tile alone 2.0% at TT, on the final netlists | core-14b | 6def3c3 |
-| static IR drop | tile 1%, core 2% | tile 0.18%; core 1.75% (VDD, at a repair buffer), 1.54% (VSS) | tile-10, core-14b | 6def3c3 |
-| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-10, core-14b | 6def3c3 |
-| power on the workload | reported | tile 8.674 mW, core 157.3 mW at TT | tile-10, core-14b | 6def3c3 |
-| Liberty views against flat timing | within 10 ps | `func`: tile 0.6 ps; core 14.3 ps at SS (30 scan figures over 10 ps), 10.0 ps at TT, 8.1 ps at FF; `shift`: tile 0.6 ps, core 1.9 ps on the paths timed, most registers without a clock | views-01 | c2ecab2 |
-| scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 608 or 609 and 1 x 113; 4 and 40 chains pass on the final netlists | core-12 | e0752ac |
-| four-state reset | no X after reset | passes (5 of 5) | core-12 | e0752ac |
+| throughput | 256 cycles a step at most | 256 (`FIGURE step_cycles`, sign-off goal) | tile-11, core-15e | 47183d4 |
+| results against the model | bit-exact | every bench run passes on both levels (bench, 14 and 15 items), 5,496 tile unit checks, 91 model tests | tile-11, core-15e | 47183d4 |
+| gate-level runs | pass on the synthesized and final netlists | tile passes (22 of 22); core passes (22 of 22) | tile-11, core-15e | 47183d4 |
+| coverage, all runs | 90% of lines and branches | tile 100% / 95.3%, core 100% / 98.5% | tile-11, core-15e | 47183d4 |
+| mutants, all modules / control | 85% / 70% | tile 30 of 30 / 17 of 20, core 29 of 30 / 18 of 20 | tile-11, core-15e | 47183d4 |
+| tile size | 26,000 cells planned | 34,688 synthesized, 33,291 final without fill and taps | tile-11 | 47183d4 |
+| core size | 14,000 cells planned | 11,539 synthesized, 18,283 final with the trees and hold buffers, without fill and taps | core-15e | 47183d4 |
+| setup slack at SS | not negative | tile +68.0 ps; core +91.2 ps with the tile views, +68.0 ps flat | tile-11, core-15e | 47183d4 |
+| hold slack | not negative | tile +6.0 ps at FF, +14.4 ps at TT, +27.6 ps at SS; core +3.6 ps at FF, +13.8 ps at TT, +24.5 ps at SS; flat +3.6 ps at FF in `func` and `shift` | tile-11, core-15e | 47183d4 |
+| tile insertion and skew | 350 ps (plan 300), 80 ps (plan 60) at SS | 302.2 ps, 46.0 ps (36.2 ps at TT, 31.6 ps at FF) | tile-11 | 47183d4 |
+| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 576.2 ps, 67.3 ps at SS (59.7 ps at TT, 62.9 ps at FF); tile clock pins within 7.3 ps at SS | core-15e | 47183d4 |
+| clock slew | 60 ps at TT (sign-off) | tile 24.5 ps, core 46.3 ps at TT (sign-off); the project's check reports 55.8 ps at SS in the core | tile-11, core-15e | 47183d4 |
+| tile utilization and aspect | 58%, 3:1 | 56.6% placed, 58.8% final, 51.408 x 155.250 um | tile-11 | 47183d4 |
+| channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | core-15e | 47183d4 |
+| west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF; the check fails on copies with one east pin moved by one track or to M5 (tests/cases/pin_pairing_faults.sh, in `make signoff`) | tile-11 | 47183d4 |
+| SLVT share | 35% per block at most | tile 3.0%, core 0.5% of cells | tile-11, core-15e | 47183d4 |
+| idle standard-cell power | 15% of full load at most | core with its eight tiles 6.5% at SS (4.2% at TT), the top's own cells 40.2% at SS; tile alone 2.2% at TT, on the final netlists | core-15e | 47183d4 |
+| static IR drop | tile 1%, core 2% | tile 0.12% (VDD), 0.16% (VSS); core 1.62% (VDD, at a clock buffer), 1.54% (VSS) | tile-11, core-15e | 47183d4 |
+| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-11, core-15e | 47183d4 |
+| power on the workload | reported | tile 8.475 mW, core 155.8 mW at TT (150.8 mW of it in the macros: tiles and SRAMs) | tile-11, core-15e | 47183d4 |
+| Liberty views against flat timing | within 10 ps | every port in `func` and `shift` at SS, TT and FF: tile within 1.8 ps (SS), 1.4 ps (TT), 1.1 ps (FF); core within 0.05 ps, its views written from flat timing (runs/views-02.rst) | tile-11, core-15e | 47183d4 |
+| scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 608 or 609 and 1 x 113; 4 and 40 chains pass the shift simulation on the final netlists | tile-11, core-15e | 47183d4 |
+| four-state reset | no X after reset | passes (5 of 5) | core-15e | 47183d4 |
 
 Figures come from the runs named; their records are in runs/, with the table
 of all runs in runs/runs.csv and the sign-off figures in runs/signoff.csv.
@@ -181,43 +172,39 @@ does a register clock pin without a clock.
   padding to a common arrival on placement parasitics, not as the planned
   trunk. The delay that all groups below a tree node need sits ahead of
   that node, and the ECO stage takes whole stages out of chains whose
-  registers come late on the extracted wires. Insertion is 581.5 ps at SS
-  against 595 and the plan's 520, since the core's registers are padded to
-  meet the tiles' registers, 205 to 262 ps behind their clock pins
-  (runs/core-14.rst).
-- Hold repair puts 2,663 buffers into the core at the clock stage, 613 at
-  the route stage and 346 in the ECO stage, 3,622 in all, most of them on
-  the input and SRAM hold requirements (runs/core-14.rst). Flat hold at
-  func FF is 1.7 ps.
+  registers come late on the extracted wires. The result is sensitive to
+  placement: on the same flow, core-15b read 627.8 ps of insertion at SS
+  where the tree reached the north-east gather gates by a detour, fixed in
+  core-15c by placing tree nodes towards their parent; core-15e reads
+  576.2 ps against 595 and the plan's 520, since the core's registers are
+  padded to meet the tiles' registers, 204 to 262 ps behind their clock
+  pins (runs/core-15.rst).
+- Hold repair puts 2,538 buffers into the core at the clock stage, 794 at
+  the route stage and 714 in the ECO stage, 4,046 in all, against 3,622 on
+  core-14b (runs/core-15.rst); which paths the additional ones serve was
+  not analysed. Flat hold at FF is 3.6 ps. The tile holds 437 hold cells
+  (3,767 on tile-10).
 - The clock distribution above the gates never stops, so the top's own
-  standard cells draw 39.4% of their full load in idle at SS. The core as a
-  whole, tiles included, draws 6.3%, where the tiles' leakage is the largest
-  part (core-14b; the parts in runs/power-01.rst). In the core's idle
-  replay the tiles play back their RTL outputs, and each tile netlist runs on its own with its recorded
-  ports. The bench keeps changing the command, load and AHB-Lite data in
-  idle, and the cells behind those ports drew 0.507 of the 6.303 mW at SS
-  on power-01.
-- The `shift` constraints hold `scan_en` at 1, which reaches the clock
-  gates' test enables, and OpenSTA then counts a gate's rising clock arc as
-  disabled by that constant. 2,638 of the tile's 2,668 register clock pins
-  and 25,233 of the core's 25,728 have no clock in `shift`, so flat timing
-  and the views of `shift` time only the registers that no clock gate
-  drives, and views_vs_flat fails in `shift`. With the scan
-  flops' selects held at 1 instead of `scan_en`, every register of the tile
-  is clocked (views-01).
-- The views are measured with ideal transitions at their inputs and clock.
-  In the core the tile pins see more, 42.5 ps at the clock pin and 67.3 ps
-  at `scan_in[1]` of `u_tile_0` at SS, so the core's scan ports, whose
-  paths pass through the tiles, differ from flat timing by up to 14.3 ps
-  at SS. Views measured over input and clock transitions set at
-  the tile's ports moved those figures about twice as far as flat timing
-  and were not kept (views-01).
-- The core flow still takes the tile views' hold constraints 12% larger in
-  hold repair, which made up for the views that carried no derates, and
-  its ECO stage scales the tile's internal clock latency by the late
-  derate, which the views now carry.
-- The core's static drop is 1.75% against 2% (core-14b), with the worst
-  point at a repair buffer in the west block.
+  standard cells draw 40.2% of their full load in idle at SS. In the
+  core's idle replay the tiles play back their RTL outputs, and each tile
+  netlist runs on its own with its recorded ports. The bench keeps
+  changing the command, load and AHB-Lite data in idle (runs/power-01.rst).
+- The tile's views are measured with ideal transitions at its inputs and
+  clock. The sign-off command times the core with them as given, where
+  the tile pins see up to 67.3 ps at SS (core-13b): a core view written over
+  them differed from flat timing by up to 14.3 ps on the setup of
+  `scan_in[1]` (runs/views-01.rst). The core's own views come from flat timing and the
+  project's flat timing covers both levels' netlists, but the sign-off
+  command's core timing through the tiles carries that error.
+- The tile's views come from OpenROAD's timing of its database, whose
+  clock-to-output figures are up to 1.8 ps under OpenSTA's flat timing of
+  the same netlist and SPEF (`dr_out_valid` at SS, runs/views-02.rst).
+- In the views' `shift` sessions `scan_en` is free and reaches only the
+  clock gates' test enables. Its setup and hold arcs there carry no
+  derate, since the path search finds no path from it.
+- The core's views take a flat session of about 4 GB and 2 to 4 minutes
+  per corner and mode, three corners side by side.
+- The core's static drop is 1.62% against 2% (core-15e).
 - Leaf clock nets route on the signal layers: the global router applies
   the M4 to M7 clock range only to clock nets that drive no register.
 - Mutants that no test catches: the core's compute queue counter bit 2
@@ -227,7 +214,6 @@ does a register clock pin without a clock.
   value already held. Two branches of the L4 exponent select (carry with a
   high or exact sum) are not reached.
 - The tile is about a third over its planned cell count, most of it in the
-  delay-mapped multiplier, and 3,767 hold buffers, most on scan paths, took
-  its utilization from 56.6% to 61.9%.
-- The tile's detailed route takes 33 minutes at 8 threads with M2 and M3
-  carrying three quarters of the wire and M6 unused.
+  delay-mapped multiplier.
+- The tile's detailed route takes about 31 minutes at 8 threads with M2
+  and M3 carrying most of the wire and M6 almost unused (runs/tile-11.rst).
