@@ -76,9 +76,10 @@ reads the text views of each level back in OpenROAD
 against the kit and the tile's views, and the SPEF. The netlist with power
 pins and the SDC files are not read back.
 
-``make handoff`` was run on the build of runs tile-11 and core-15e, at a
-checkout without local changes, where no flow stage was out of date; it did
-not rebuild the levels from an empty build folder.
+``make handoff RUN=core-15e`` was run on the build of runs tile-11 and
+core-15e at commit 3b430f8 without local changes (the manifest says
+``clean``), where no flow stage was out of date, and its read-back passed;
+it did not rebuild the levels from an empty build folder.
 
 Corners and margins
 -------------------

@@ -6,7 +6,8 @@ Bisoke-DMMA 1.0 is the FP64 matrix-multiply core ``dmma_core`` for ASAP7 at
 levels. Its figures are those of run tile-11 for the tile and run core-15e
 for the core, judged in one ``make signoff`` at commit 47183d4, and the
 release run of both levels (``make release``, ``signoff run --release``)
-@@RELRUN@@.
+gave SIGNOFF PASS on both levels on the same layouts, the tile with 28
+checks and the core with 30, with nothing open.
 
 Contents
 --------
@@ -222,7 +223,8 @@ specification does not require but that an integrator may expect:
    * - test patterns
      - No ATPG has been run, and the hand-off has no scan DEF.
    * - hand-off from an empty build folder
-     - ``make handoff`` ran on the build that ``make signoff`` judged,
-       where no stage was out of date; a rebuild of both levels from an
-       empty build folder was not run for this release.
+     - ``make handoff RUN=core-15e`` ran at commit 3b430f8 on the build
+       that ``make signoff`` judged, where no stage was out of date; a
+       rebuild of both levels from an empty build folder was not run for
+       this release.
 

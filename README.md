@@ -26,8 +26,14 @@ Both levels are routed to GDS and both are SIGNOFF PASS in one `make
 signoff` at commit 47183d4 (tile-11, core-15e): `signoff run
 signoff/dmma_tile.toml --record` with 27 checks and `signoff run
 signoff/dmma_core.toml --record` with 29, both die-area goals
-included. The release run of both levels on the same layouts, `make release` (`signoff run --release`), @@RELSTATE@@ Of the project's own checks in the same run,
-all 21 pass (make signoff: 21 passed, 0 failed), and signoff/pending is empty. RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
+included. Of the project's own checks in the same run, all 21 pass, and
+signoff/pending is empty. The checkout had no local changes, and every
+flow stage was up to date by the content of its inputs: the tile's
+databases are those of tile-11, and the core was rebuilt from its
+floorplan on this flow just before (runs/core-15.rst). The release run of
+both levels on the same layouts, the two `signoff run --release` commands
+of `make release` (started by hand, with the checkout differing from
+47183d4 only in records and documents), gave SIGNOFF PASS on both levels: the tile with 28 checks and the core with 30, their `record` checks within 2% of the figures of the `make signoff` run (build/signoff/release_dmma_tile and release_dmma_core; last lines in runs/excerpts/release-1.0.txt). Nothing is open. RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
 Implementation status): an RTL change from then on names its reason, a
 report, a review finding or a failing test, in its commit message. No RTL
 changed since.
@@ -132,8 +138,8 @@ section Timing views, gives the details.
 
     make signoff
 
-rebuilds both levels to GDS and views, runs `signoff run --release
---record` on the tile and then on the core, and runs the project's own
+rebuilds both levels to GDS and views, runs `signoff run --record` on
+the tile and then on the core, and runs the project's own
 checks on the final layouts: clock insertion, skew and clock slew at SS,
 TT and FF in both modes (flow/checks/clock_tree.tcl), SLVT share, tile
 utilization before the tree and at the end, channel widths, west and east
@@ -145,6 +151,14 @@ and `shift` at SS, TT and FF (flow/sta/views_vs_flat.sh, after
 tests/views/early_arc.tcl), the scan shift simulation, the four-state
 reset simulation and the idle power share of each level. It exits with an
 error while any of them fails; signoff/pending lists what is open.
+
+    make release
+
+runs `signoff run --release` on both levels, side by side, on the layouts
+that `make signoff` judged, each into a folder of its own under
+build/signoff/. Nothing may be open, and its `record` check compares the
+run's figures with those that `make signoff` wrote to runs/signoff.csv,
+which the sign-off command does not let a release run write itself.
 
 In `shift`, the project's own timing (flat timing, the views and their
 comparison) holds the value of `scan_en` at the scan flops' selects and at
