@@ -60,3 +60,9 @@ max = 256
 [[goal]]
 figure = "die_area_um2"
 max = 113000
+
+# Power recovery after release 1.0: the workload's power at the typical
+# corner with the eight tiles and ten SRAMs, 155.8 mW on release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 148.0

@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 figure = "die_area_um2"
 min = 7850
 max = 8150
+
+# Power recovery after release 1.0: the workload's power at the typical
+# corner, 8.475 mW on release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 8.0
