@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The core gate stops the top's registers, the SRAMs and the tiles while the core idles. It sits at
+# the clock port in place of the register tree's root buffer: at the root's load an ICGx8DC is about
+# as fast as the BUFx12 that it replaces (32 against 37 ps at 23 fF, SS), so the gate adds little
+# insertion delay.
+set core_gate [$block findInst u_gate_core.u_icg]
+if {$core_gate eq "NULL"} {
+  utl::error FLW 950 "the core clock gate u_gate_core.u_icg is missing"
+}
+set core_net [[$core_gate findITerm GCLK] getNet]
+$core_gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+
 # A clock gate whose registers spread along the core gets one subtree across the whole width, which
 # the tree builder then balances against every other branch. Such a gate is copied, one copy for
 # each group of at most max_sinks registers taken in order of x, each copy at its group's centre.
@@ -33,7 +44,7 @@ proc split_clock_gates {max_sinks} {
   set block [ord::get_db_block]
   set copies 0
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate eq $::core_gate} {
       continue
     }
     set output [$gate findITerm GCLK]
@@ -282,7 +293,7 @@ proc leaves_of {net name} {
 # tree was 78 ps at TT against the limit of 60 (runs/core-10.rst)
 set tree_buffers [llength [$block getInsts]]
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate eq $core_gate} {
     continue
   }
   set strong [[ord::get_db] findMaster [regsub {^ICGx[0-9]+_} [[$gate getMaster] getName] ICGx4_]]
@@ -309,11 +320,30 @@ foreach gate [$block getInsts] {
     }
   }
 }
+# The gated tree is built like a port's tree from the clock port; its root buffer then gives way to
+# the gate. The free-running registers of clk get a tree of their own beside the gate.
+set points [leaves_of $core_net clkbuf_core]
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend points [pin_point $iterm]
+  }
+}
+set root [[drive_tree $points clkbuf_core 6 [port_place clk]] getInst]
+set core_net [[$root findITerm Y] getNet]
+odb::dbInst_destroy $root
+set gate_output [$core_gate findITerm GCLK]
+set unused [$gate_output getNet]
+$gate_output disconnect
+$gate_output connect $core_net
+odb::dbNet_destroy $unused
+$core_gate setLocation {*}[port_place clk]
+$core_gate setPlacementStatus PLACED
+
 foreach port {clk hclk} {
   set net [[$block findBTerm $port] getNet]
   set points [leaves_of $net clkbuf_$port]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $core_gate} {
       lappend points [pin_point $iterm]
     }
   }
@@ -393,6 +423,9 @@ proc clock_groups {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if {$inst eq $::core_gate} {
+      continue
+    }
     if {[string match ICG* $master]} {
       set gated [[$inst findITerm GCLK] getNet]
       if {$gated ne "NULL"} {
@@ -514,9 +547,11 @@ proc pad_group {group stages} {
 set report [open $build/reports/4_cts_groups.txt w]
 puts $report "# clock groups before padding: pad point, how it is driven, sinks, mean arrival at SS (ps)"
 set delay_count 0
-foreach port {clk hclk} {
+set core_target 0.0
+foreach port {core clk hclk} {
+  set root_net [expr {$port eq "core" ? $core_net : [[$block findBTerm $port] getNet]}]
   set groups {}
-  foreach group [clock_groups [[$block findBTerm $port] getNet]] {
+  foreach group [clock_groups $root_net] {
     if {[llength [lindex $group 1]] && [group_arrival $group] ne ""} {
       lappend groups $group
     }
@@ -532,8 +567,12 @@ foreach port {clk hclk} {
   # Delay that every group below a node of the tree needs goes ahead of that node, level by level
   # from the port, and only the rest ahead of each group. Padding at the groups alone took 571
   # buffers on core-13, and 386 this way (runs/core-14.rst).
+  # the free-running registers of clk come to the gated registers' arrival
   set target [tcl::mathfunc::max {*}[lmap group $groups {group_arrival $group}]]
-  set nodes [tree_children [[$block findBTerm $port] getNet]]
+  if {$port eq "clk"} {
+    set target [expr {max($target, $core_target)}]
+  }
+  set nodes [tree_children $root_net]
   for {set level 0} {[llength $nodes] && $level < 30} {incr level} {
     set hoisted 0
     foreach node $nodes {
@@ -563,6 +602,9 @@ foreach port {clk hclk} {
   for {set round 0} {$round < 12} {incr round} {
     set arrivals [lmap group $groups {group_arrival $group}]
     set target [tcl::mathfunc::max {*}$arrivals]
+    if {$port eq "clk"} {
+      set target [expr {max($target, $core_target)}]
+    }
     utl::info FLW 946 [format "%s round %d: %d groups from %.1f to %.1f ps at SS" $port $round [llength $groups] \
       [tcl::mathfunc::min {*}$arrivals] $target]
     set added 0
@@ -587,6 +629,9 @@ foreach port {clk hclk} {
     estimate_parasitics -placement
   }
   utl::info FLW 947 "$port: [expr {$delay_count - $first_delay}] delay buffers ahead of [llength $groups] register groups"
+  if {$port eq "core"} {
+    set core_target $target
+  }
 }
 close $report
 global_connect
@@ -600,7 +645,7 @@ set tile_points [lmap tile $tiles {list [lindex $tile 0] [lindex $tile 1] [linde
 set nodes_toward_parent 0
 set tile_root [drive_tree $tile_points clk_tile_branch 2 [port_place clk]]
 set nodes_toward_parent 1
-$tile_root connect [[$block findBTerm clk] getNet]
+$tile_root connect $core_net
 set tile_root [$tile_root getInst]
 
 global_connect
