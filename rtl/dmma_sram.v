@@ -1,5 +1,6 @@
 module dmma_sram (
   input  wire        clk,
+  input  wire        scan_en,
   input  wire        enable,
   input  wire        write,
   input  wire [7:0]  address,
@@ -7,9 +8,19 @@ module dmma_sram (
   output wire [63:0] read_data
 );
 
+  // clock only while the bank is accessed
+  wire clock_ram;
+
+  dmma_clock_gate u_gate_ram (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (clock_ram)
+  );
+
   // one access per cycle; read data is valid in the cycle after a read
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (clock_ram),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -47,6 +47,39 @@ module dmma_core (
     reset_n <= port_reset_n;
   end
 
+  // core clock
+  wire command_busy;
+  wire load_busy;
+  wire compute_busy;
+  wire drain_busy;
+  wire gather_busy;
+  wire row_busy;
+  wire core_busy = command_busy | load_busy | compute_busy | drain_busy | gather_busy | row_busy;
+
+  // drain slots still cross the eight tile pass registers after the drain unit goes idle, and the
+  // slice read registers trail the spine by two edges, so the gate stays open for eight more edges.
+  // the same count keeps it open after reset.
+  localparam [3:0] HOLD_EDGES = 4'd8;
+
+  reg  [3:0] hold;
+  wire       core_clock_enable = ~port_reset_n | ~reset_n | core_busy | (hold != 4'd0);
+  wire       clock_core;
+
+  always @(posedge clk) begin
+    if (!reset_n || core_busy) begin
+      hold <= HOLD_EDGES;
+    end else if (hold != 4'd0) begin
+      hold <= hold - 4'd1;
+    end
+  end
+
+  dmma_clock_gate u_gate_core (
+    .clk         (clk),
+    .enable      (core_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clock_core)
+  );
+
   // host side
   wire [1:0]  ctrl_host;
   wire        request_host;
@@ -83,12 +116,6 @@ module dmma_core (
   wire error_opcode;
   wire error_load;
   wire error_mma;
-  wire command_busy;
-  wire load_busy;
-  wire compute_busy;
-  wire drain_busy;
-  wire gather_busy;
-  wire row_busy;
 
   dmma_core_status u_status (
     .clk               (clk),
@@ -103,7 +130,7 @@ module dmma_core (
     .error_opcode      (error_opcode),
     .error_load        (error_load),
     .error_mma         (error_mma),
-    .busy              (command_busy | load_busy | compute_busy | drain_busy | gather_busy | row_busy),
+    .busy              (core_busy),
     .acknowledge       (acknowledge),
     .snapshot          (snapshot)
   );
@@ -126,6 +153,7 @@ module dmma_core (
 
   dmma_core_command u_command (
     .clk              (clk),
+    .clock_core       (clock_core),
     .reset_n          (reset_n),
     .port_reset_n     (port_reset_n),
     .scan_en          (scan_en),
@@ -171,7 +199,7 @@ module dmma_core (
   wire         bc_done;
 
   dmma_core_load u_load (
-    .clk               (clk),
+    .clk               (clock_core),
     .reset_n           (reset_n),
     .port_reset_n      (port_reset_n),
     .scan_en           (scan_en),
@@ -217,7 +245,7 @@ module dmma_core (
   wire       drain_start;
 
   dmma_core_compute u_compute (
-    .clk               (clk),
+    .clk               (clock_core),
     .reset_n           (reset_n),
     .scan_en           (scan_en),
     .mma_dispatch      (mma_dispatch),
@@ -276,7 +304,7 @@ module dmma_core (
   wire [63:0] element_data;
 
   dmma_core_a_feeder u_a_feeder (
-    .clk               (clk),
+    .clk               (clock_core),
     .reset_n           (reset_n),
     .scan_en           (scan_en),
     .a_read_valid      (a_read_valid),
@@ -308,7 +336,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_a0 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_a0_enable),
     .write      (bank_a0_write),
     .address    (bank_a0_address),
@@ -317,7 +346,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_a1 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_a1_enable),
     .write      (bank_a1_write),
     .address    (bank_a1_address),
@@ -354,7 +384,7 @@ module dmma_core (
   dmma_core_spine_stage #(
     .WORDS (8)
   ) u_spine_0 (
-    .clk         (clk),
+    .clk         (clock_core),
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (row_valid),
@@ -374,7 +404,7 @@ module dmma_core (
   dmma_core_spine_stage #(
     .WORDS (6)
   ) u_spine_1 (
-    .clk         (clk),
+    .clk         (clock_core),
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (spine_0_valid),
@@ -394,7 +424,7 @@ module dmma_core (
   dmma_core_spine_stage #(
     .WORDS (4)
   ) u_spine_2 (
-    .clk         (clk),
+    .clk         (clock_core),
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (spine_1_valid),
@@ -414,7 +444,7 @@ module dmma_core (
   dmma_core_spine_stage #(
     .WORDS (2)
   ) u_spine_3 (
-    .clk         (clk),
+    .clk         (clock_core),
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (spine_2_valid),
@@ -508,7 +538,7 @@ module dmma_core (
   wire [63:0] feeder_7_data;
 
   dmma_core_slice u_slice_0 (
-    .clk             (clk),
+    .clk             (clock_core),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .op_valid        (spine_0_valid),
@@ -529,7 +559,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc0 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_bc0_enable),
     .write      (bank_bc0_write),
     .address    (bank_bc0_address),
@@ -538,7 +569,7 @@ module dmma_core (
   );
 
   dmma_core_slice u_slice_1 (
-    .clk             (clk),
+    .clk             (clock_core),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .op_valid        (spine_0_valid),
@@ -559,7 +590,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc1 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_bc1_enable),
     .write      (bank_bc1_write),
     .address    (bank_bc1_address),
@@ -568,7 +600,7 @@ module dmma_core (
   );
 
   dmma_core_slice u_slice_2 (
-    .clk             (clk),
+    .clk             (clock_core),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .op_valid        (spine_1_valid),
@@ -589,7 +621,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc2 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_bc2_enable),
     .write      (bank_bc2_write),
     .address    (bank_bc2_address),
@@ -598,7 +631,7 @@ module dmma_core (
   );
 
   dmma_core_slice u_slice_3 (
-    .clk             (clk),
+    .clk             (clock_core),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .op_valid        (spine_1_valid),
@@ -619,7 +652,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc3 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_bc3_enable),
     .write      (bank_bc3_write),
     .address    (bank_bc3_address),
@@ -628,7 +662,7 @@ module dmma_core (
   );
 
   dmma_core_slice u_slice_4 (
-    .clk             (clk),
+    .clk             (clock_core),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .op_valid        (spine_2_valid),
@@ -649,7 +683,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc4 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_bc4_enable),
     .write      (bank_bc4_write),
     .address    (bank_bc4_address),
@@ -658,7 +693,7 @@ module dmma_core (
   );
 
   dmma_core_slice u_slice_5 (
-    .clk             (clk),
+    .clk             (clock_core),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .op_valid        (spine_2_valid),
@@ -679,7 +714,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc5 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_bc5_enable),
     .write      (bank_bc5_write),
     .address    (bank_bc5_address),
@@ -688,7 +724,7 @@ module dmma_core (
   );
 
   dmma_core_slice u_slice_6 (
-    .clk             (clk),
+    .clk             (clock_core),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .op_valid        (spine_3_valid),
@@ -709,7 +745,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc6 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_bc6_enable),
     .write      (bank_bc6_write),
     .address    (bank_bc6_address),
@@ -718,7 +755,7 @@ module dmma_core (
   );
 
   dmma_core_slice u_slice_7 (
-    .clk             (clk),
+    .clk             (clock_core),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .op_valid        (spine_3_valid),
@@ -739,7 +776,8 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc7 (
-    .clk        (clk),
+    .clk        (clock_core),
+    .scan_en    (scan_en),
     .enable     (bank_bc7_enable),
     .write      (bank_bc7_write),
     .address    (bank_bc7_address),
@@ -754,7 +792,7 @@ module dmma_core (
   wire       result_pop;
 
   dmma_core_drain u_drain (
-    .clk         (clk),
+    .clk         (clock_core),
     .reset_n     (reset_n),
     .drain_start (drain_start),
     .result_pop  (result_pop),
@@ -848,7 +886,7 @@ module dmma_core (
   wire [63:0] dr_7_data;
 
   dmma_tile u_tile_0 (
-    .clk          (clk),
+    .clk          (clock_core),
     .rst_n        (port_reset_n),
     .a_in_valid   (element_valid),
     .a_in_row     (element_row),
@@ -880,7 +918,7 @@ module dmma_core (
   );
 
   dmma_tile u_tile_1 (
-    .clk          (clk),
+    .clk          (clock_core),
     .rst_n        (port_reset_n),
     .a_in_valid   (a_0_valid),
     .a_in_row     (a_0_row),
@@ -912,7 +950,7 @@ module dmma_core (
   );
 
   dmma_tile u_tile_2 (
-    .clk          (clk),
+    .clk          (clock_core),
     .rst_n        (port_reset_n),
     .a_in_valid   (a_1_valid),
     .a_in_row     (a_1_row),
@@ -944,7 +982,7 @@ module dmma_core (
   );
 
   dmma_tile u_tile_3 (
-    .clk          (clk),
+    .clk          (clock_core),
     .rst_n        (port_reset_n),
     .a_in_valid   (a_2_valid),
     .a_in_row     (a_2_row),
@@ -976,7 +1014,7 @@ module dmma_core (
   );
 
   dmma_tile u_tile_4 (
-    .clk          (clk),
+    .clk          (clock_core),
     .rst_n        (port_reset_n),
     .a_in_valid   (a_3_valid),
     .a_in_row     (a_3_row),
@@ -1008,7 +1046,7 @@ module dmma_core (
   );
 
   dmma_tile u_tile_5 (
-    .clk          (clk),
+    .clk          (clock_core),
     .rst_n        (port_reset_n),
     .a_in_valid   (a_4_valid),
     .a_in_row     (a_4_row),
@@ -1040,7 +1078,7 @@ module dmma_core (
   );
 
   dmma_tile u_tile_6 (
-    .clk          (clk),
+    .clk          (clock_core),
     .rst_n        (port_reset_n),
     .a_in_valid   (a_5_valid),
     .a_in_row     (a_5_row),
@@ -1072,7 +1110,7 @@ module dmma_core (
   );
 
   dmma_tile u_tile_7 (
-    .clk          (clk),
+    .clk          (clock_core),
     .rst_n        (port_reset_n),
     .a_in_valid   (a_6_valid),
     .a_in_row     (a_6_row),
@@ -1108,7 +1146,7 @@ module dmma_core (
 
   // gather and result port
   dmma_core_gather u_gather (
-    .clk          (clk),
+    .clk          (clock_core),
     .reset_n      (reset_n),
     .port_reset_n (port_reset_n),
     .scan_en      (scan_en),

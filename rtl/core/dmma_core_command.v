@@ -1,5 +1,6 @@
 module dmma_core_command (
   input  wire        clk,
+  input  wire        clock_core,
   input  wire        reset_n,
   input  wire        port_reset_n,
   input  wire        scan_en,
@@ -152,12 +153,11 @@ module dmma_core_command (
   wire [2:0] count_after_pop = count - {2'd0, pop};
   wire       room_next = cmd_valid & cmd_ready ? (count_after_pop <= 3'd2) : (count_after_pop <= 3'd3);
 
+  // the write side runs on clk, so a command is taken while the core clock is stopped
   always @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
       count <= 3'd0;
-      next_mma_index <= 4'd0;
       command_accepted <= 1'b0;
     end else begin
       // counted a cycle late, to keep the port path short
@@ -167,11 +167,19 @@ module dmma_core_command (
         write_pointer <= write_pointer + 2'd1;
       end
 
+      count <= count_after_pop + {2'd0, push};
+    end
+  end
+
+  // read side
+  always @(posedge clock_core) begin
+    if (!reset_n) begin
+      read_pointer <= 2'd0;
+      next_mma_index <= 4'd0;
+    end else begin
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-
-      count <= count_after_pop + {2'd0, push};
 
       if (dispatch_mma) begin
         next_mma_index <= next_mma_index + 4'd1;
