@@ -216,6 +216,16 @@ Scan chains 0 to 31 pass through the tiles (tile t holds chains 4t to
 holds the ``hclk`` registers. ``scan_en`` is held low in ``func``. While it is
 high every clock gate is open and every register shifts.
 
+Inside the core, ``clk`` reaches the tiles, the SRAMs and most registers of
+the top through a clock gate, which is closed while no command, load beat,
+step or result beat is pending. The command port, the reset synchronizer
+and the status registers run on ``clk`` itself, so a command is accepted
+at any edge, and the gate opens for the edge after it. The gate is not
+seen at the ports, which behave the same cycle for cycle. It is open while
+the ``clk`` domain is in reset and for eight cycles after, and while
+``scan_en`` is high. Each SRAM has a gate of its own that passes only the
+edges at which it is accessed.
+
 Commands
 --------
 

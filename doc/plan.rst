@@ -279,12 +279,14 @@ Resets
 
 ``rst_n`` passes a two-register synchronizer in the ``clk`` domain and then
 acts as a synchronous reset, because ASAP7 scan flops have no asynchronous
-reset. Each tile registers it once more. The ``hclk`` domain is held in
-reset only while both ``hresetn`` and its copy through two ``hclk``
-registers are low. An asynchronous assertion thus acts only after it has
-been synchronized, and the release, which AHB-Lite makes synchronous to
-``hclk``, acts at once. A transfer whose address phase falls in the first
-cycle after the release is therefore taken.
+reset. Each tile registers it once more. The synchronizer runs on ``clk``,
+and the core clock gate is open while the synchronized reset is asserted and
+for eight edges after, so every register behind it sees the reset. The
+``hclk`` domain is held in reset only while both ``hresetn`` and its copy
+through two ``hclk`` registers are low. An asynchronous assertion thus acts
+only after it has been synchronized, and the release, which AHB-Lite makes
+synchronous to ``hclk``, acts at once. A transfer whose address phase falls
+in the first cycle after the release is therefore taken.
 Control state and valid bits are reset, and datapath registers are not.
 
 A reset must stay asserted until the last register behind it has seen it,
@@ -336,10 +338,58 @@ whose test enable is the scan enable, so every gate is open in ``shift``.
 Pipeline stages are gated by their valid bit, accumulators, C registers and
 result buffer entries by their write, B queue entries by their push, and
 the data bits of the feeder and gather registers by valid. Valid bits,
-empty flags, pointers, counters, state machines and synchronizers stay
-ungated, and so do the A and drain pass registers, which take their inputs
-at every edge. In idle, only the tree down to the gates, the ungated flops
-and leakage remain.
+empty flags, pointers, counters, state machines and synchronizers have no
+gate of their own, and neither do the A and drain pass registers, which
+take their inputs at every edge.
+
+Above these gates, the core gate ``u_gate_core`` stops the clock of the
+whole core while it is idle. Its output ``clock_core`` drives the eight
+tiles, the ten ``dmma_sram`` wrappers and every register and gate of the
+top except the logic in the table below, which stays on ``clk``.
+
+==================  ===================================  ======================
+logic on ``clk``    registers                            reason
+==================  ===================================  ======================
+reset               ``u_reset_sync``, ``reset_n``        opens the core gate
+                                                         in reset
+status              ``dmma_core_status`` (CTRL and       follows the ``hclk``
+                    request synchronizers, causes,       domain at any time
+                    counters, snapshot, acknowledge)
+command port        FIFO entries, write pointer, count,  a command can arrive
+                    ``cmd_ready``, accepted flag         while the core idles
+gate enable         hold counter                         opens the gate
+==================  ===================================  ======================
+
+The enable ``core_clock_enable`` is combinational from registers, so the
+gate passes the edge after the one at which a command is written, and the
+command is decoded at the same edge as without the gate. Every port
+therefore behaves the same cycle for cycle. The enable is the OR of these
+terms:
+
+* the synchronized reset asserted (``port_reset_n`` or ``reset_n`` low),
+* an entry in the command FIFO,
+* the busy terms of the load path, the compute engine (including its tail
+  of 20 edges for the tile pipeline), the drain, the gather and the row
+  spine, which are also the ``BUSY`` bit of ``STATUS``,
+* a hold counter on ``clk``, loaded with 8 while reset is asserted or any
+  busy term is set, and counting down otherwise.
+
+The hold counter covers the drain slots that still cross the eight tile
+pass registers after the drain unit is idle, and the two slice registers
+behind the last spine stage. After reset it keeps the gate open for eight
+edges. With ``res_ready`` held low the gather's FIFO and result register
+keep the gate open until the last beat has been taken. Once the gate is
+closed, ``ld_ready`` and ``res_valid`` are low and every register behind
+it holds its value.
+
+Each ``dmma_sram`` has a gate of its own, ``u_gate_ram``, enabled by the
+bank's chip enable, so an SRAM sees a clock edge only when it is accessed.
+Read data are taken only by the feeder registers, in the cycle after a
+read, so the output of a bank that was not accessed is never used.
+``u_gate_core`` and every ``u_gate_ram`` take the scan enable as test
+enable and are open in ``shift``. In idle, only the tree from the ``clk``
+port to ``u_gate_core`` and to the logic on ``clk``, that logic and
+leakage remain.
 
 Placement has no clock buffers, so the idle share is measured on a trial
 clock tree built on the first placed database, with idle and full-load
