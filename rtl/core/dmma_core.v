@@ -62,7 +62,7 @@ module dmma_core (
   localparam [3:0] HOLD_EDGES = 4'd8;
 
   reg  [3:0] hold;
-  wire       core_clock_enable = ~port_reset_n | ~reset_n | core_busy | (hold != 4'd0);
+  wire       core_clock_wanted = ~port_reset_n | ~reset_n | core_busy | (hold != 4'd0);
   wire       clock_core;
 
   always @(posedge clk) begin
@@ -71,6 +71,16 @@ module dmma_core (
     end else if (hold != 4'd0) begin
       hold <= hold - 4'd1;
     end
+  end
+
+  // The gate sits at the clock root, where an enable from the far units came 600 ps late at SS, so
+  // the enable is registered beside it. A command taken at this edge opens the next one, as the
+  // FIFO count would have done.
+  reg  core_clock_request;
+  wire core_clock_enable = core_clock_request | ~port_reset_n;
+
+  always @(posedge clk) begin
+    core_clock_request <= core_clock_wanted | (cmd_valid & cmd_ready);
   end
 
   dmma_clock_gate u_gate_core (
