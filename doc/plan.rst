@@ -357,16 +357,20 @@ status              ``dmma_core_status`` (CTRL and       follows the ``hclk``
                     counters, snapshot, acknowledge)
 command port        FIFO entries, write pointer, count,  a command can arrive
                     ``cmd_ready``, accepted flag         while the core idles
-gate enable         hold counter                         opens the gate
+gate enable         hold counter, reset tail,            opens the gate
+                    ``core_clock_request``
 ==================  ===================================  ======================
 
-The enable ``core_clock_enable`` is combinational from registers, so the
-gate passes the edge after the one at which a command is written, and the
-command is decoded at the same edge as without the gate. Every port
-therefore behaves the same cycle for cycle. The enable is the OR of these
-terms:
+The gate sits at the clock root, next to the ``clk`` port. An enable
+combined there from the busy registers of the far units arrived about
+600 ps too late at SS, so the enable is registered beside the gate in
+``core_clock_request``. Its input is the OR of these terms, and a command
+taken at an edge opens the gate for the next edge, so the command is
+decoded at the same edge as without the gate and every port behaves the
+same cycle for cycle:
 
 * the synchronized reset asserted (``port_reset_n`` or ``reset_n`` low),
+* a command taken at this edge (``cmd_valid`` and ``cmd_ready``),
 * an entry in the command FIFO,
 * the busy terms of the load path, the compute engine (including its tail
   of 20 edges for the tile pipeline), the drain, the gather and the row
@@ -377,13 +381,16 @@ terms:
 The hold counter covers the drain slots that still cross the eight tile
 pass registers after the drain unit is idle, and the two slice registers
 behind the last spine stage. After reset it keeps the gate open for eight
-edges. With ``res_ready`` held low the gather's FIFO and result register
+edges. ``port_reset_n`` low also opens the gate directly, without the
+register, so the first edge of a reset passes. With ``res_ready`` held low the gather's FIFO and result register
 keep the gate open until the last beat has been taken. Once the gate is
 closed, ``ld_ready`` and ``res_valid`` are low and every register behind
 it holds its value.
 
 Each ``dmma_sram`` has a gate of its own, ``u_gate_ram``, enabled by the
-bank's chip enable, so an SRAM sees a clock edge only when it is accessed.
+bank's chip enable, so an SRAM sees a clock edge only when it is accessed,
+and by ``reset_window``, which covers the synchronized reset and the two
+edges after its release, like every other new gate.
 Read data are taken only by the feeder registers, in the cycle after a
 read, so the output of a bank that was not accessed is never used.
 ``u_gate_core`` and every ``u_gate_ram`` take the scan enable as test

@@ -1,6 +1,7 @@
 module dmma_sram (
   input  wire        clk,
   input  wire        scan_en,
+  input  wire        reset_window,
   input  wire        enable,
   input  wire        write,
   input  wire [7:0]  address,
@@ -8,12 +9,12 @@ module dmma_sram (
   output wire [63:0] read_data
 );
 
-  // clock only while the bank is accessed
+  // clock while the bank is accessed, and through the core's reset and two edges after it
   wire clock_ram;
 
   dmma_clock_gate u_gate_ram (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (enable | reset_window),
     .test_enable (scan_en),
     .gated_clk   (clock_ram)
   );

@@ -61,6 +61,14 @@ module dmma_core (
   // the same count keeps it open after reset.
   localparam [3:0] HOLD_EDGES = 4'd8;
 
+  // the synchronized reset and the two edges after its release
+  reg  [1:0] reset_tail;
+  wire       reset_window = ~port_reset_n | ~reset_n | ~reset_tail[1];
+
+  always @(posedge clk) begin
+    reset_tail <= {reset_tail[0], reset_n};
+  end
+
   reg  [3:0] hold;
   wire       core_clock_wanted = ~port_reset_n | ~reset_n | core_busy | (hold != 4'd0);
   wire       clock_core;
@@ -346,23 +354,25 @@ module dmma_core (
   );
 
   dmma_sram u_bank_a0 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_a0_enable),
-    .write      (bank_a0_write),
-    .address    (bank_a0_address),
-    .write_data (bank_a0_write_data),
-    .read_data  (bank_a0_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_a0_enable),
+    .write        (bank_a0_write),
+    .address      (bank_a0_address),
+    .write_data   (bank_a0_write_data),
+    .read_data    (bank_a0_read_data)
   );
 
   dmma_sram u_bank_a1 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_a1_enable),
-    .write      (bank_a1_write),
-    .address    (bank_a1_address),
-    .write_data (bank_a1_write_data),
-    .read_data  (bank_a1_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_a1_enable),
+    .write        (bank_a1_write),
+    .address      (bank_a1_address),
+    .write_data   (bank_a1_write_data),
+    .read_data    (bank_a1_read_data)
   );
 
   // row spine, one stage per two slices
@@ -569,13 +579,14 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc0 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_bc0_enable),
-    .write      (bank_bc0_write),
-    .address    (bank_bc0_address),
-    .write_data (bank_bc0_write_data),
-    .read_data  (bank_bc0_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_bc0_enable),
+    .write        (bank_bc0_write),
+    .address      (bank_bc0_address),
+    .write_data   (bank_bc0_write_data),
+    .read_data    (bank_bc0_read_data)
   );
 
   dmma_core_slice u_slice_1 (
@@ -600,13 +611,14 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc1 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_bc1_enable),
-    .write      (bank_bc1_write),
-    .address    (bank_bc1_address),
-    .write_data (bank_bc1_write_data),
-    .read_data  (bank_bc1_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_bc1_enable),
+    .write        (bank_bc1_write),
+    .address      (bank_bc1_address),
+    .write_data   (bank_bc1_write_data),
+    .read_data    (bank_bc1_read_data)
   );
 
   dmma_core_slice u_slice_2 (
@@ -631,13 +643,14 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc2 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_bc2_enable),
-    .write      (bank_bc2_write),
-    .address    (bank_bc2_address),
-    .write_data (bank_bc2_write_data),
-    .read_data  (bank_bc2_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_bc2_enable),
+    .write        (bank_bc2_write),
+    .address      (bank_bc2_address),
+    .write_data   (bank_bc2_write_data),
+    .read_data    (bank_bc2_read_data)
   );
 
   dmma_core_slice u_slice_3 (
@@ -662,13 +675,14 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc3 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_bc3_enable),
-    .write      (bank_bc3_write),
-    .address    (bank_bc3_address),
-    .write_data (bank_bc3_write_data),
-    .read_data  (bank_bc3_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_bc3_enable),
+    .write        (bank_bc3_write),
+    .address      (bank_bc3_address),
+    .write_data   (bank_bc3_write_data),
+    .read_data    (bank_bc3_read_data)
   );
 
   dmma_core_slice u_slice_4 (
@@ -693,13 +707,14 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc4 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_bc4_enable),
-    .write      (bank_bc4_write),
-    .address    (bank_bc4_address),
-    .write_data (bank_bc4_write_data),
-    .read_data  (bank_bc4_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_bc4_enable),
+    .write        (bank_bc4_write),
+    .address      (bank_bc4_address),
+    .write_data   (bank_bc4_write_data),
+    .read_data    (bank_bc4_read_data)
   );
 
   dmma_core_slice u_slice_5 (
@@ -724,13 +739,14 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc5 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_bc5_enable),
-    .write      (bank_bc5_write),
-    .address    (bank_bc5_address),
-    .write_data (bank_bc5_write_data),
-    .read_data  (bank_bc5_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_bc5_enable),
+    .write        (bank_bc5_write),
+    .address      (bank_bc5_address),
+    .write_data   (bank_bc5_write_data),
+    .read_data    (bank_bc5_read_data)
   );
 
   dmma_core_slice u_slice_6 (
@@ -755,13 +771,14 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc6 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_bc6_enable),
-    .write      (bank_bc6_write),
-    .address    (bank_bc6_address),
-    .write_data (bank_bc6_write_data),
-    .read_data  (bank_bc6_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_bc6_enable),
+    .write        (bank_bc6_write),
+    .address      (bank_bc6_address),
+    .write_data   (bank_bc6_write_data),
+    .read_data    (bank_bc6_read_data)
   );
 
   dmma_core_slice u_slice_7 (
@@ -786,13 +803,14 @@ module dmma_core (
   );
 
   dmma_sram u_bank_bc7 (
-    .clk        (clock_core),
-    .scan_en    (scan_en),
-    .enable     (bank_bc7_enable),
-    .write      (bank_bc7_write),
-    .address    (bank_bc7_address),
-    .write_data (bank_bc7_write_data),
-    .read_data  (bank_bc7_read_data)
+    .clk          (clock_core),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
+    .enable       (bank_bc7_enable),
+    .write        (bank_bc7_write),
+    .address      (bank_bc7_address),
+    .write_data   (bank_bc7_write_data),
+    .read_data    (bank_bc7_read_data)
   );
 
   // drain slots into tile 0
