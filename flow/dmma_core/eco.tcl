@@ -413,6 +413,28 @@ for {set round 2} {$round <= 4} {incr round} {
   snapshot
   set touched_nets {}
   global_route -start_incremental
+
+  # On core-16a repair_timing left a scan input at 1.9 ps in two rounds, reporting it repaired
+  # without a change, so in the last round a kit hold cell goes in front of every pin still under
+  # 2 ps.
+  if {$round >= 3} {
+    unset_case_analysis [get_ports scan_en]
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -slack_max 2.0] {
+      lappend short [get_full_name [$path_end pin]]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set index 0
+    foreach pin [lsort -unique $short] {
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell [lindex [get_lib_cells HB1xp67_ASAP7_75t_[vt_tag [lindex $vt_list 0]]] 0] -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_${index}_net
+      utl::info FLW 992 "hold cell ahead of $pin"
+      incr index
+    }
+  }
   repair_round $spef
 }
 file delete $spef
