@@ -38,11 +38,13 @@ proc path_figures {pin} {
   set text [sta::redirect_string_end]
   set startpoint ""
   regexp -line {^Startpoint: (\S+)} $text -> startpoint
-  set figures [dict create slack NA launch NA capture NA crpr 0.0 hold NA arrival NA buffers 0 buffer_delay 0.0]
+  set figures [dict create startpoint $startpoint slack NA launch NA capture NA crpr 0.0 hold NA arrival NA buffers 0 buffer_delay 0.0]
   set section launch
   set last_time NA
   foreach line [split $text \n] {
-    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)} $line -> delay time pin_name]} {
+    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]?\s*input external delay} $line -> delay time]} {
+      dict set figures launch $time
+    } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)} $line -> delay time pin_name]} {
       set last_time $time
       if {$section eq "launch" && ($pin_name eq "$startpoint/CLK" || $pin_name eq "$startpoint/clk")} {
         dict set figures launch $time
@@ -51,8 +53,6 @@ proc path_figures {pin} {
         dict incr figures buffers
         dict set figures buffer_delay [expr {[dict get $figures buffer_delay] + $delay}]
       }
-    } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]?\s*input external delay} $line -> delay time]} {
-      dict set figures launch $time
     } elseif {[regexp {^\s*(-?[\d.]+)\s+data arrival time} $line -> time] && $section eq "launch"} {
       dict set figures arrival $time
       set section capture
@@ -109,7 +109,7 @@ foreach pin $endpoints {
 progress "no derates"
 
 set out [open $::env(REPORT) w]
-puts $out "endpoint\tslack\tslack_clock_derates\tslack_no_derates\tlaunch_clock\tcapture_clock\tcrpr\thold_time\tdata_path\tlaunch_clock_derated\tcapture_clock_derated\tcrpr_derated\thold_buffer_delay\thold_buffers"
+puts $out "endpoint\tstartpoint\tslack\tslack_clock_derates\tslack_no_derates\tlaunch_clock\tcapture_clock\tcrpr\thold_time\tdata_path\tlaunch_clock_derated\tcapture_clock_derated\tcrpr_derated\thold_buffer_delay\thold_buffers"
 foreach pin $endpoints {
   set name [get_full_name $pin]
   set with [dict get $derated $name]
@@ -119,7 +119,7 @@ foreach pin $endpoints {
   if {[dict get $free launch] ne "NA"} {
     set data [expr {[dict get $free arrival] - [dict get $free launch]}]
   }
-  puts $out [join [list $name [dict get $with slack] [dict get $clock slack] [dict get $free slack] \
+  puts $out [join [list $name [dict get $with startpoint] [dict get $with slack] [dict get $clock slack] [dict get $free slack] \
     [dict get $free launch] [dict get $free capture] [dict get $free crpr] [dict get $free hold] $data \
     [dict get $with launch] [dict get $with capture] [dict get $with crpr] \
     [dict get $with buffer_delay] [dict get $with buffers]] \t]
