@@ -4,7 +4,8 @@ power-02: where the power of release 1.0 goes
 Release 1.0 (tile-11 and core-15e, judged by ``make signoff`` at 47183d4) draws 8.475 mW a tile
 and 155.8 mW for the core on the workload at TT, and its standard cells draw 6.137 mW in idle at
 SS. This run splits those figures by unit and by clock-tree stage, and traces the core's padding
-and hold buffers to their causes. No layout, constraint or flow file was changed. Every figure
+and hold buffers to their causes. The idle figure is that of release 1.0's own replay; power-01
+measured 6.303 mW on core-13b. No layout, constraint or flow file was changed. Every figure
 below comes from the final databases of release 1.0 and the scripts of commit 6ff84e7.
 
 Method
@@ -714,3 +715,11 @@ Not checked
   once.
 * Arrivals are without derates, from the extracted SPEF of each block used at SS.
 * No fix was built, timed or simulated.
+
+The scripts' checks were seen to fail once on bad input: ``breakdown.py`` and
+``clock_levels.py`` on a power table cut to its first 1,000 lines (``32292 instances of the
+netlist missing``, ``no power for 717 clock cells``), ``hold_summary.py`` on a table with a
+broken line (``unparsed line``), and ``instance_power.tcl`` on the core's idle dump without
+``UNKNOWN_LIMIT`` (``FLW-0962 778 pins without activity, more than 0``). The checks of
+``clock_cells.tcl`` on unrouted clock nets and of ``hold_paths_core.tcl`` on an unparsed report
+were not seen to fail.
