@@ -31,8 +31,14 @@
 }
 
 `define TILE_PORTS(index, tile) \
-  $fwrite(tile_ports[index], "%0.3f %h %h\n", $realtime, {`TILE_INPUTS(tile), bench.dut.tile.scan_in}, \
-    `TILE_OUTPUTS(tile));
+  $fwrite(tile_ports[index], "%0.3f %h %h %0d\n", $realtime, {`TILE_INPUTS(tile), bench.dut.tile.scan_in}, \
+    `TILE_OUTPUTS(tile), tile_edges[index]);
+
+`define TILE_CLOCK(index, tile) \
+  always @(posedge bench.dut.tile.clk) begin \
+    tile_rises[index] = tile_rises[index] + 1; \
+    tile_rise_ns[index] = $realtime; \
+  end
 
 module dmma_core_power_trace;
 
@@ -119,7 +125,25 @@ module dmma_core_power_trace;
     end
   end
 
-  // ports of the tiles at every falling edge of clk, for the tiles of the replay
+  // rising edges at the clock pin of each tile, which the core may gate
+  real clock_rise_ns;
+  int tile_rises[8];
+  real tile_rise_ns[8];
+  reg [7:0] tile_edges;
+
+  always @(posedge bench.dut.clk) begin
+    clock_rise_ns = $realtime;
+  end
+
+  `TILE_CLOCK(0, u_tile_0)
+  `TILE_CLOCK(1, u_tile_1)
+  `TILE_CLOCK(2, u_tile_2)
+  `TILE_CLOCK(3, u_tile_3)
+  `TILE_CLOCK(4, u_tile_4)
+  `TILE_CLOCK(5, u_tile_5)
+  `TILE_CLOCK(6, u_tile_6)
+  `TILE_CLOCK(7, u_tile_7)
+
   initial begin
     if (!$value$plusargs("tiles=%s", tile_file)) begin
       tile_file = "build/power_core/tile_ports.txt";
@@ -128,14 +152,6 @@ module dmma_core_power_trace;
     if (tiles == 0) begin
       $fatal(1, "cannot write %s", tile_file);
     end
-    forever begin
-      @(negedge bench.dut.clk);
-      $fwrite(tiles, "%0.3f %h %h\n", $realtime, tile_inputs, tile_outputs);
-    end
-  end
-
-  // each tile's ports with its scan inputs, in the form that the tile netlist's replay reads
-  initial begin
     if (!$value$plusargs("tile_prefix=%s", tile_prefix)) begin
       tile_prefix = "build/power_core/tile";
     end
@@ -145,17 +161,29 @@ module dmma_core_power_trace;
         $fatal(1, "cannot write %s_%0d_ports.txt", tile_prefix, index);
       end
     end
-    forever begin
-      @(negedge bench.dut.clk);
-      `TILE_PORTS(0, u_tile_0)
-      `TILE_PORTS(1, u_tile_1)
-      `TILE_PORTS(2, u_tile_2)
-      `TILE_PORTS(3, u_tile_3)
-      `TILE_PORTS(4, u_tile_4)
-      `TILE_PORTS(5, u_tile_5)
-      `TILE_PORTS(6, u_tile_6)
-      `TILE_PORTS(7, u_tile_7)
+  end
+
+  // Ports of the tiles at every falling edge of clk, with a flag for each tile whose clock rose
+  // half a period before. The replays place that edge exactly there, so a tile clock may only
+  // follow the rising edge of clk and at most once a cycle.
+  always @(negedge bench.dut.clk) begin
+    foreach (tile_rises[index]) begin
+      if (tile_rises[index] > 1 || (tile_rises[index] == 1 && tile_rise_ns[index] != clock_rise_ns)) begin
+        $fatal(1, "clock of tile %0d rose %0d times in the cycle from %0.3f ns, last at %0.3f ns",
+          index, tile_rises[index], clock_rise_ns, tile_rise_ns[index]);
+      end
+      tile_edges[index] = tile_rises[index] == 1;
+      tile_rises[index] = 0;
     end
+    $fwrite(tiles, "%0.3f %h %h %h\n", $realtime, tile_inputs, tile_outputs, tile_edges);
+    `TILE_PORTS(0, u_tile_0)
+    `TILE_PORTS(1, u_tile_1)
+    `TILE_PORTS(2, u_tile_2)
+    `TILE_PORTS(3, u_tile_3)
+    `TILE_PORTS(4, u_tile_4)
+    `TILE_PORTS(5, u_tile_5)
+    `TILE_PORTS(6, u_tile_6)
+    `TILE_PORTS(7, u_tile_7)
   end
 
   final begin

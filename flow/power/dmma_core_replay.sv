@@ -55,8 +55,13 @@ module dmma_core_replay;
   real tile_ns;
   reg [1671:0] tile_expected;
   reg [1111:0] tile_next_outputs;
+  reg [7:0] tile_expected_edges;
   integer tile_checked = 0;
   integer tile_mismatches = 0;
+  integer tile_rises[8];
+  reg [7:0] tile_edges;
+  integer edges_checked = 0;
+  integer edge_mismatches = 0;
 
   wire [1671:0] tile_inputs = {
     dut.u_tile_7.observed,
@@ -68,6 +73,22 @@ module dmma_core_replay;
     dut.u_tile_1.observed,
     dut.u_tile_0.observed
   };
+
+  // rising edges at the clock pins of the tiles, behind the core's clock gate where it has one
+  initial begin
+    foreach (tile_rises[index]) begin
+      tile_rises[index] = 0;
+    end
+  end
+
+  always @(posedge dut.u_tile_0.clk) tile_rises[0] = tile_rises[0] + 1;
+  always @(posedge dut.u_tile_1.clk) tile_rises[1] = tile_rises[1] + 1;
+  always @(posedge dut.u_tile_2.clk) tile_rises[2] = tile_rises[2] + 1;
+  always @(posedge dut.u_tile_3.clk) tile_rises[3] = tile_rises[3] + 1;
+  always @(posedge dut.u_tile_4.clk) tile_rises[4] = tile_rises[4] + 1;
+  always @(posedge dut.u_tile_5.clk) tile_rises[5] = tile_rises[5] + 1;
+  always @(posedge dut.u_tile_6.clk) tile_rises[6] = tile_rises[6] + 1;
+  always @(posedge dut.u_tile_7.clk) tile_rises[7] = tile_rises[7] + 1;
 
   // activity of the core and of the ports of its macros between the two times
   initial begin
@@ -84,7 +105,9 @@ module dmma_core_replay;
     $dumpflush;
     $display("replay: %0d cycles, outputs checked on %0d, %0d mismatches", cycles, checked, mismatches);
     $display("replay: tile inputs checked on %0d, %0d mismatches", tile_checked, tile_mismatches);
-    if (mismatches > 0 || checked == 0 || tile_mismatches > 0 || tile_checked == 0) begin
+    $display("replay: tile clock edges checked on %0d, %0d mismatches", edges_checked, edge_mismatches);
+    if (mismatches > 0 || checked == 0 || tile_mismatches > 0 || tile_checked == 0 || edge_mismatches > 0
+        || edges_checked == 0) begin
       $display("REPLAY FAIL");
     end else begin
       $display("REPLAY PASS");
@@ -127,7 +150,8 @@ module dmma_core_replay;
   end
 
   // The tiles play back their RTL outputs, which are registers, 20 ps after each rising edge of clk
-  // like the scan flop model. Their inputs from the core netlist are compared at every falling edge.
+  // like the scan flop model. Their inputs from the core netlist are compared at every falling edge,
+  // and so are the edges at their clock pins since the last falling edge, from the first cycle on.
   initial begin
     if (!$value$plusargs("tiles=%s", tile_file)) begin
       $fatal(1, "no +tiles given");
@@ -140,8 +164,8 @@ module dmma_core_replay;
       $fatal(1, "cannot read %s", tile_file);
     end
     forever begin
-      fields = $fscanf(tiles, "%f %h %h\n", tile_ns, tile_expected, tile_next_outputs);
-      if (fields != 3) begin
+      fields = $fscanf(tiles, "%f %h %h %h\n", tile_ns, tile_expected, tile_next_outputs, tile_expected_edges);
+      if (fields != 4) begin
         $fatal(1, "tile port file ends at %0.3f ns", $realtime);
       end
       #(tile_ns - 0.605 - $realtime);
@@ -156,6 +180,21 @@ module dmma_core_replay;
         dut.u_tile_0.playback
       } = tile_next_outputs;
       #(tile_ns - $realtime);
+      foreach (tile_rises[index]) begin
+        tile_edges[index] = tile_rises[index] == 1;
+        if (tile_rises[index] > 1) begin
+          tile_edges[index] = 1'bx;
+        end
+        tile_rises[index] = 0;
+      end
+      edges_checked = edges_checked + 1;
+      if (tile_edges !== tile_expected_edges) begin
+        edge_mismatches = edge_mismatches + 1;
+        if (edge_mismatches <= 5) begin
+          $display("tile clock edge mismatch at %0.3f ns: edges %b, expected %b", tile_ns, tile_edges,
+            tile_expected_edges);
+        end
+      end
       if (tile_ns >= tile_check_from_ns) begin
         tile_checked = tile_checked + 1;
         if (tile_inputs !== tile_expected) begin

@@ -8,8 +8,6 @@ module dmma_tile_replay;
   wire [138:0] outputs;
   wire [3:0] scan_out;
 
-  always #0.625 clk = ~clk;
-
   dmma_tile dut (
     .clk          (clk),
     .rst_n        (inputs[212]),
@@ -52,7 +50,9 @@ module dmma_tile_replay;
   real edge_ns;
   reg [212:0] next_inputs;
   reg [138:0] expected;
+  integer clock_edge;
   integer cycles = 0;
+  integer clock_edges = 0;
   integer checked = 0;
   integer mismatches = 0;
 
@@ -69,7 +69,8 @@ module dmma_tile_replay;
     $dumpvars(0, dut);
     #(dump_end_ns - dump_start_ns);
     $dumpflush;
-    $display("replay: %0d cycles, outputs checked on %0d, %0d mismatches", cycles, checked, mismatches);
+    $display("replay: %0d cycles, %0d clock edges, outputs checked on %0d, %0d mismatches", cycles, clock_edges,
+      checked, mismatches);
     if (mismatches > 0 || checked == 0) begin
       $display("REPLAY FAIL");
     end else begin
@@ -78,7 +79,8 @@ module dmma_tile_replay;
     $finish;
   end
 
-  // recorded tile inputs and outputs at each falling edge
+  // Recorded tile inputs and outputs at each falling edge of the core's clock. The tile's clock
+  // rises half a period earlier only where the record says it did, because the core may gate it.
   initial begin
     if (!$value$plusargs("ports=%s", port_file)) begin
       $fatal(1, "no +ports given");
@@ -91,11 +93,20 @@ module dmma_tile_replay;
       $fatal(1, "cannot read %s", port_file);
     end
     forever begin
-      fields = $fscanf(ports, "%f %h %h\n", edge_ns, next_inputs, expected);
-      if (fields != 3) begin
+      fields = $fscanf(ports, "%f %h %h %d\n", edge_ns, next_inputs, expected, clock_edge);
+      if (fields != 4) begin
         $fatal(1, "port file ends at %0.3f ns", $realtime);
       end
+      if (clock_edge != 0 && clock_edge != 1) begin
+        $fatal(1, "clock edge %0d at %0.3f ns", clock_edge, edge_ns);
+      end
+      #(edge_ns - 0.625 - $realtime);
+      if (clock_edge == 1) begin
+        clk = 1'b1;
+        clock_edges = clock_edges + 1;
+      end
       #(edge_ns - $realtime);
+      clk = 1'b0;
       if (edge_ns >= check_from_ns) begin
         checked = checked + 1;
         if (outputs !== expected) begin

@@ -26,14 +26,15 @@ end[idle]=$(figure idle_end_ns)
 grep "^FIGURE" $out/workload.log
 
 # final netlists; the kit has simulation models of the RVT cells only, so the other
-# threshold voltages take the RVT models and every scan flop size the SDFHx1 model
+# threshold voltages take the RVT models, every scan flop size the SDFHx1 model and
+# every clock gate size the ICGx4 model of the testbench
 for block in dmma_core dmma_tile; do
   $openroad -log $out/netlist_$block.log > /dev/null <<TCL
 read_db build/$block/6_final.odb
 write_verilog $out/${block}_cells.v
 TCL
-  sed -E 's/^( +)SDFHx[0-9]+_ASAP7_75t_[A-Z]+ /\1SDFHx1_ASAP7_75t_R /; s/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
-    $out/${block}_cells.v > $out/${block}_replay.v
+  sed -E 's/^( +)SDFHx[0-9]+_ASAP7_75t_[A-Z]+ /\1SDFHx1_ASAP7_75t_R /; s/^( +)ICGx[0-9a-zA-Z]+_ASAP7_75t_[A-Z]+ /\1ICGx4_ASAP7_75t_R /;
+    s/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $out/${block}_cells.v > $out/${block}_replay.v
 done
 
 # In the core's run the tiles play back their recorded outputs, because eight tile netlists slow Icarus
@@ -82,9 +83,10 @@ wait_for_slot() {
   done
 }
 
-# The core's replays check its outputs at every falling edge of clk and the tiles' inputs from the
-# load window on, because the SRAM model holds unknown read data in Icarus until the first read of
-# its bank, where Verilator starts at zero. The tiles' replays check their outputs at every edge.
+# The core's replays check its outputs and the edges at the tiles' clock pins at every falling edge
+# of clk, and the tiles' inputs from the load window on, because the SRAM model holds unknown read
+# data in Icarus until the first read of its bank, where Verilator starts at zero. The tiles'
+# replays take their clock edges from the record and check their outputs at every falling edge.
 for window in load idle; do
   wait_for_slot
   measure core $window dmma_core $out/core_replay.vvp +ports=$out/core_ports.txt +tiles=$out/tile_ports.txt \
@@ -112,4 +114,4 @@ for name in core tile_0 tile_1 tile_2 tile_3 tile_4 tile_5 tile_6 tile_7; do
     sed "s/^/$name $window /" $out/$name.$window.clock.rpt
   done
 done
-python3 flow/power/idle_share_core.py $out ${IDLE_LIMIT:-15} | tee $out/idle_power.txt
+python3 flow/power/idle_share_core.py $out ${IDLE_LIMIT:-15} ${IDLE_POWER_LIMIT_MW:-4.4} | tee $out/idle_power.txt

@@ -3,9 +3,10 @@ import sys
 from pathlib import Path
 
 power_dir = Path(sys.argv[1])
-limit = float(sys.argv[2])
+share_limit = float(sys.argv[2])
+power_limit_mw = float(sys.argv[3]) if len(sys.argv) > 3 else 4.4
 tiles = [f"tile_{index}" for index in range(8)]
-corners = {"ss": "SS, 0.63 V, 100 C", "tt": "TT, 0.7 V, 25 C"}
+corners = {"ss": "0.63 V, 100 C", "tt": "0.7 V, 25 C"}
 
 
 # the SRAMs are macros and stay out of the share; the tile views carry no power
@@ -50,26 +51,37 @@ def window_parts(window, corner):
     return rows
 
 
+figures = {(corner, window): window_parts(window, corner) for corner in corners for window in ["load", "idle"]}
+columns = [(corner, window) for corner in corners for window in ["load", "idle"]]
+print("corners " + ", ".join(f"{corner.upper()} ({title})" for corner, title in corners.items()))
+print(f"{'part (mW)':<24}" + "".join(f"{corner.upper() + ' ' + window:>10}" for corner, window in columns))
+for part in figures[columns[0]]:
+    print(f"{part:<24}" + "".join(f"{figures[column][part] * 1e3:>10.3f}" for column in columns))
+print()
+
 shares = {}
-for corner, title in corners.items():
-    load = window_parts("load", corner)
-    idle = window_parts("idle", corner)
-    print(f"{title}")
-    print(f"{'part':<24}{'full load mW':>14}{'idle mW':>10}")
-    for part in load:
-        print(f"{part:<24}{load[part] * 1e3:>14.3f}{idle[part] * 1e3:>10.3f}")
+for corner in corners:
+    load = figures[(corner, "load")]
+    idle = figures[(corner, "idle")]
     shares[corner] = {
         "all": idle["all standard cells"] / load["all standard cells"],
         "top": idle["top standard cells"] / load["top standard cells"],
         "tiles": idle["tiles standard cells"] / load["tiles standard cells"],
     }
-    print()
-
-for corner in corners:
     share = shares[corner]
     print(f"idle share at {corner.upper()} {100 * share['all']:.1f}% (all standard cells of the core and its eight tiles), "
           f"top alone {100 * share['top']:.1f}%, tiles alone {100 * share['tiles']:.1f}%")
 
+idle_ss = 1e3 * figures[("ss", "idle")]["all standard cells"]
+idle_tt = 1e3 * figures[("tt", "idle")]["all standard cells"]
+print(f"idle standard-cell power at SS {idle_ss:.3f} mW against {power_limit_mw:g} mW, at TT {idle_tt:.3f} mW "
+      f"(the core and its eight tiles)")
+
+failures = []
 share = 100 * shares["ss"]["all"]
-if share > limit:
-    sys.exit(f"idle share {share:.1f}% at SS is over {limit:g}%")
+if share > share_limit:
+    failures.append(f"idle share {share:.1f}% at SS is over {share_limit:g}%")
+if idle_ss > power_limit_mw:
+    failures.append(f"idle standard-cell power {idle_ss:.3f} mW at SS is over {power_limit_mw:g} mW")
+if failures:
+    sys.exit("\n".join(failures))
