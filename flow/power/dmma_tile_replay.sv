@@ -53,6 +53,8 @@ module dmma_tile_replay;
   integer clock_edge;
   integer cycles = 0;
   integer clock_edges = 0;
+  integer window_cycles = 0;
+  integer window_edges = 0;
   integer checked = 0;
   integer mismatches = 0;
 
@@ -71,6 +73,7 @@ module dmma_tile_replay;
     $dumpflush;
     $display("replay: %0d cycles, %0d clock edges, outputs checked on %0d, %0d mismatches", cycles, clock_edges,
       checked, mismatches);
+    $display("replay: window of %0d cycles, %0d clock edges", window_cycles, window_edges);
     if (mismatches > 0 || checked == 0) begin
       $display("REPLAY FAIL");
     end else begin
@@ -104,6 +107,10 @@ module dmma_tile_replay;
       if (clock_edge == 1) begin
         clk = 1'b1;
         clock_edges = clock_edges + 1;
+      end
+      if ($realtime >= dump_start_ns && $realtime < dump_end_ns) begin
+        window_cycles = window_cycles + 1;
+        window_edges = window_edges + clock_edge;
       end
       #(edge_ns - $realtime);
       clk = 1'b0;

@@ -65,14 +65,21 @@ iverilog -c $out/replay.cmd -g2012 -s dmma_core_replay -o $out/core_replay.vvp f
 iverilog -c $out/replay.cmd -g2012 -s dmma_tile_replay -o $out/tile_replay.vvp flow/power/dmma_tile_replay.sv \
   $out/dmma_tile_replay.v $cell_models > $out/iverilog_tile.log 2>&1
 
-# replay and power of one window of one block
+# replay and power of one window of one block; a tile also hands on how many of the window's
+# cycles gave its clock an edge
 measure() {
   local name=$1 window=$2 block=$3 vvp=$4
   shift 4
   vvp -n $vvp "$@" +vcd=$out/$name.$window.vcd +dump_start_ns=${start[$window]} +dump_end_ns=${end[$window]} \
     > $out/$name.replay_$window.log
   grep -q "^REPLAY PASS" $out/$name.replay_$window.log
-  BLOCK=$block THREADS=1 WINDOW=$window POWER_NAME=$name POWER_SCOPE=${block}_replay/dut \
+  local clock_window=""
+  if [ $block = dmma_tile ]; then
+    clock_window=$(sed -n 's/^replay: window of \([0-9]\+\) cycles, \([0-9]\+\) clock edges$/\1 \2/p' \
+      $out/$name.replay_$window.log)
+    [ -n "$clock_window" ]
+  fi
+  CLOCK_WINDOW=$clock_window BLOCK=$block THREADS=1 WINDOW=$window POWER_NAME=$name POWER_SCOPE=${block}_replay/dut \
     $openroad -log $out/$name.$window.log flow/power/idle_power_core.tcl > /dev/null
 }
 

@@ -32,6 +32,25 @@ foreach corner $corners {
 }
 
 read_vcd -scope $::env(POWER_SCOPE) $power_dir/$name.$window.vcd
+
+# The power of a clock network follows its SDC clock, not the dump. A tile whose clock the
+# core stopped in some cycles of the window therefore gets a clock whose period is stretched
+# by the ratio of cycles to edges, with the high phase kept, and a clock that never rose a
+# period beyond the reports' resolution.
+if {$::env(CLOCK_WINDOW) ne ""} {
+  lassign $::env(CLOCK_WINDOW) cycles edges
+  set clock [get_clocks clk]
+  set period [get_property $clock period]
+  if {$edges == 0} {
+    set stretched [expr {$period * $cycles * 1e9}]
+  } else {
+    set stretched [expr {$period * $cycles / $edges}]
+  }
+  if {$edges != $cycles} {
+    create_clock -name clk -period $stretched -waveform [list 0 [expr {$period / 2}]] [get_ports clk]
+    set_propagated_clock [all_clocks]
+  }
+}
 report_activity_annotation > $power_dir/$name.$window.annotation.rpt
 report_activity_annotation -report_unannotated > $power_dir/$name.$window.unannotated.rpt
 foreach corner $corners {
@@ -39,11 +58,12 @@ foreach corner $corners {
   report_power -scene $corner -digits 6 -format json > $power_dir/$name.$window.$corner.power.json
 }
 
-# registers that see clock edges, open gates and active tree buffers in the window
+# Registers that see clock edges, open gates and active tree buffers in the window. The
+# threshold lies far below one transition in a window and far above a stopped tile clock.
 proc toggling {pins} {
   set count 0
   foreach pin $pins {
-    if {[lindex [get_property $pin activity] 0] > 0} {
+    if {[lindex [get_property $pin activity] 0] > 1e3} {
       incr count
     }
   }
@@ -60,6 +80,10 @@ foreach cell [get_cells -filter "ref_name =~ *BUF*"] {
   }
 }
 set out [open $power_dir/$name.$window.clock.rpt w]
+if {$::env(CLOCK_WINDOW) ne ""} {
+  puts $out [format "%-14s %5d of %5d cycles, period %.4g ns" "clock edges" $edges $cycles \
+    [expr {[get_property [get_clocks clk] period] / 1000.0}]]
+}
 puts $out [format "%-14s %5d of %5d clocked" registers [toggling [get_pins -of_objects $registers -filter "name == CLK"]] [llength $registers]]
 puts $out [format "%-14s %5d of %5d open" "clock gates" [toggling [get_pins -of_objects $gates -filter "name == GCLK"]] [llength $gates]]
 puts $out [format "%-14s %5d of %5d toggling" "tree buffers" [toggling $tree_outputs] [llength $tree_outputs]]
