@@ -15,12 +15,17 @@ if ! OUT=$out/early_arc $sta tests/views/early_arc.tcl > $out/early_arc.log 2>&1
   status=1
 fi
 
-# the wrapper of the view first, then the flat netlist, which compares the two
+# the wrapper of the view first, for the core the core with the tiles' views next, then the flat
+# netlist, which compares them
 for block in $blocks; do
   for mode in $modes; do
     for corner in $corners; do
       name=$out/${block}_${mode}_$corner
-      for side in view flat; do
+      sides="view flat"
+      if [ $block = dmma_core ]; then
+        sides="view tiles flat"
+      fi
+      for side in $sides; do
         if ! BLOCK=$block MODE=$mode CORNER=$corner SIDE=$side OUT=$out $sta flow/sta/views_vs_flat.tcl \
              > $name.$side.log 2>&1; then
           grep -v "^Warning" $name.$side.log | tail -n 22 >&2

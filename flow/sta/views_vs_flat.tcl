@@ -12,12 +12,14 @@ set corner [string toupper $::env(CORNER)]
 set side $::env(SIDE)
 set out $::env(OUT)
 set tolerance [setting TOLERANCE 10]
-if {$block ni {dmma_tile dmma_core} || $mode ni {func shift} || $corner ni {SS TT FF} || $side ni {view flat}} {
-  fail "BLOCK is dmma_tile or dmma_core, MODE func or shift, CORNER SS, TT or FF, SIDE view or flat"
+if {$block ni {dmma_tile dmma_core} || $mode ni {func shift} || $corner ni {SS TT FF} || $side ni {view tiles flat}
+    || ($side eq "tiles" && $block ne "dmma_core")} {
+  fail "BLOCK is dmma_tile or dmma_core, MODE func or shift, CORNER SS, TT or FF, SIDE view, tiles (dmma_core) or flat"
 }
 file mkdir $out
 set name $out/${block}_${mode}_$corner
 set view [setting [expr {$block eq "dmma_core" ? "CORE_VIEWS" : "TILE_VIEWS"}] build/$block/views]/${block}_$corner.lib
+set tile_view [setting TILE_VIEWS build/dmma_tile/views]/dmma_tile_$corner.lib
 read_kit $corner
 
 # The view is timed in a wrapper that takes the block's ports straight to one instance of it, so that
@@ -59,6 +61,12 @@ if {$side eq "view"} {
   close $file
   read_verilog $name.wrapper.v
   link_design ${block}_wrapper
+} elseif {$side eq "tiles"} {
+  require [list $tile_view $core_netlist $core_spef]
+  read_liberty $tile_view
+  read_verilog $core_netlist
+  link_design dmma_core
+  read_spef $core_spef
 } else {
   require [expr {$block eq "dmma_core" ? [list $tile_netlist $core_netlist $tile_spef $core_spef] : [list $tile_netlist $tile_spef]}]
   set tiles [read_netlists $block]
@@ -79,6 +87,101 @@ if {$mode eq "shift" && $side eq "flat"} {
 
 # The view's setup and hold arcs carry its corner's derates, and the constraints derate its
 # clock-to-output arcs as cell delays, as for every cell (flow/views_model.tcl).
+
+# The tiles in the core, as the core is timed with their views: the core's netlist with the tile's
+# view and the core's SPEF. Each input pin of a tile gets its slack for setup and hold, each output
+# the latest and earliest arrival at the core's cells that it drives; an output that drives another
+# tile alone is compared through that tile's input. The flat side takes the slack of the input at the
+# cells behind it in the tile and the arrivals at the same cells of the core.
+proc pin_values {pin quantities} {
+  set values {}
+  foreach quantity $quantities {
+    set value [get_property $pin $quantity]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      set value -
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+set tile_quantities {
+  input {{setup rise slack_max_rise} {setup fall slack_max_fall} {hold rise slack_min_rise} {hold fall slack_min_fall}}
+  output {{max rise arrival_max_rise} {max fall arrival_max_fall} {min rise arrival_min_rise} {min fall arrival_min_fall}}
+}
+
+proc tile_pins {} {
+  set pins {}
+  foreach tile [lsort -dictionary [lmap inst [get_cells -filter "ref_name == dmma_tile" *] {get_full_name $inst}]] {
+    foreach pin [get_pins -of_objects [get_cells $tile]] {
+      set port [get_property $pin lib_pin_name]
+      if {$port ni {clk VDD VSS}} {
+        lappend pins [list $tile $port [get_property $pin direction]]
+      }
+    }
+  }
+  return $pins
+}
+
+if {$side eq "tiles"} {
+  set lines {}
+  set worst_slews {}
+  foreach entry [tile_pins] {
+    lassign $entry tile port direction
+    set pin [get_pins $tile/$port]
+    set clock_slew [get_property [get_pins $tile/clk] slew_max_rise]
+    if {$direction eq "input"} {
+      foreach quantity [dict get $tile_quantities input] slew [pin_values $pin {slew_max_rise slew_max_fall slew_min_rise slew_min_fall}] {
+        lassign $quantity figure transition property
+        lappend lines [list $tile/$port $figure $transition [pin_values $pin [list $property]] $slew $clock_slew {}]
+      }
+      continue
+    }
+
+    # the core's cells on the output's net
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $load direction] eq "input" && [get_property [get_cells -of_objects $load] ref_name] ne "dmma_tile"} {
+        lappend loads [get_full_name $load]
+      }
+    }
+    set net [get_nets -of_objects $pin]
+    set load_cap [sta::capacitance_sta_ui [sta::Net_capacitance $net [sta::cmd_scene] max]]
+    foreach quantity [dict get $tile_quantities output] {
+      lassign $quantity figure transition property
+      set arrivals [lmap load $loads {pin_values [get_pins $load] [list $property]}]
+      set arrivals [lsearch -all -inline -not $arrivals -]
+      set arrival [expr {[llength $arrivals] ? [tcl::mathfunc::[expr {$figure eq "max" ? "max" : "min"}] {*}$arrivals] : "-"}]
+      lappend lines [list $tile/$port $figure $transition $arrival $load_cap $clock_slew $loads]
+    }
+  }
+
+  # the view's constraint at the pin's own transitions, for the inputs with the largest
+  set ranked {}
+  foreach line $lines {
+    lassign $line pin figure transition value slew
+    if {$figure in {setup hold} && $value ne "-"} {
+      lappend ranked [list $slew $pin $figure $transition]
+    }
+  }
+  set checks {}
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 23] {
+    lassign $entry slew pin figure transition
+    set path_end [find_timing_paths -path_delay [expr {$figure eq "setup" ? "max" : "min"}] -${transition}_to [get_pins $pin]]
+    if {$path_end ne ""} {
+      dict set checks [list $pin $figure $transition] [sta::time_sta_ui [$path_end margin]]
+    }
+  }
+  set lines [lmap line $lines {
+    set key [lrange $line 0 2]
+    linsert $line end [expr {[dict exists $checks $key] ? [dict get $checks $key] : "-"}]
+  }]
+
+  set file [open $name.tiles w]
+  puts $file [join $lines \n]
+  close $file
+  exit
+}
 
 # The slack at each port, and in the wrapper the figure of the worst path too: for an input the setup
 # and hold constraint against the clock pin, for an output the clock-to-output delay (clock edges at 0).
@@ -245,6 +348,101 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $views] [dict k
   lappend rows [format "%-20s %-6s %10.1f %10.1f %10.1f  %s" $port $quantity $figure $flat $difference $status]
 }
 
+# the tiles' views in the core against the flat netlist, from the figures of the tiles side
+if {$block eq "dmma_core"} {
+  require [list $name.tiles]
+  set file [open $name.tiles]
+  set tile_lines [split [string trim [read $file]] \n]
+  close $file
+  set property_of {}
+  foreach {direction quantities} $tile_quantities {
+    foreach quantity $quantities {
+      dict set property_of [lrange $quantity 0 1] [lindex $quantity 2]
+    }
+  }
+
+  set tile_rows {}
+  set tile_failures {}
+  set tile_compared 0
+  set tile_untimed 0
+  set tile_worst 0.0
+  foreach line $tile_lines {
+    lassign $line pin figure transition view_value slew clock_slew loads check
+    set property [dict get $property_of [list $figure $transition]]
+    if {$figure in {setup hold}} {
+      set net [get_nets -quiet $pin]
+      if {[llength $net] != 1} {
+        fail "no net $pin inside the tile in the flat netlist"
+      }
+      set tile [lindex [split $pin /] 0]
+      set cells [lmap load [get_pins -of_objects $net] {
+        expr {[get_property $load direction] eq "input" && [string match $tile/* [get_full_name $load]] ? $load : [continue]}
+      }]
+      set values [lsearch -all -inline -not [lmap load $cells {pin_values $load [list $property]}] -]
+      set flat_value [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "-"}]
+    } else {
+      set values [lsearch -all -inline -not [lmap load $loads {
+        set object [get_pins -quiet $load]
+        if {$object eq ""} {
+          fail "$load of $pin is not in the flat netlist"
+        }
+        pin_values $object [list $property]
+      }] -]
+      set flat_value [expr {[llength $values] ? [tcl::mathfunc::[expr {$figure eq "max" ? "max" : "min"}] {*}$values] : "-"}]
+    }
+
+    set label [format "%-28s %-5s %-4s %8s %8s" $pin $figure $transition \
+      [expr {$slew eq "-" ? "-" : [format %.1f $slew]}] [format %.1f $clock_slew]]
+    if {$view_value eq "-" && $flat_value eq "-"} {
+      incr tile_untimed
+      lappend tile_rows "$label [format {%10s %10s %10s %10s}  - - - -]  untimed on both sides"
+      continue
+    }
+    if {$view_value eq "-" || $flat_value eq "-"} {
+      lappend tile_failures "$pin $figure $transition: timed on the [expr {$view_value eq "-" ? "flat" : "view"}] side only"
+      continue
+    }
+    set difference [expr {$figure in {setup hold} ? $view_value - $flat_value : $flat_value - $view_value}]
+    incr tile_compared
+    if {abs($difference) > abs($tile_worst)} {
+      set tile_worst $difference
+      set tile_worst_key "$pin $figure $transition"
+    }
+    set status ""
+    if {abs($difference) > $tolerance} {
+      set status "over $tolerance ps"
+      lappend tile_failures [format "%s %s %s: view %.1f, flat %.1f, difference %.1f ps" $pin $figure $transition $view_value $flat_value $difference]
+    }
+    set flat_check [expr {$check eq "-" ? "-" : [format %.1f [expr {$check + $difference}]]}]
+    set check [expr {$check eq "-" ? "-" : [format %.1f $check]}]
+    lappend tile_rows "$label [format {%10.1f %10.1f %10s %10s %10.1f}  $view_value $flat_value $check $flat_check $difference]  $status"
+  }
+
+  set tile_summary [format "views_vs_flat dmma_tile in dmma_core %s %s: %d figures, %d failures, largest difference %.1f ps" \
+    $mode $corner $tile_compared [llength $tile_failures] $tile_worst]
+  if {[info exists tile_worst_key]} {
+    append tile_summary " ($tile_worst_key)"
+  }
+  append tile_summary ", $tile_untimed untimed"
+  set file [open $out/dmma_tile_in_core_${mode}_$corner.rpt w]
+  puts $file "$tile_summary\n"
+  puts $file "view $tile_view"
+  puts $file "tolerance $tolerance ps, times in ps, loads in fF"
+  puts $file "setup and hold: the slack at the tile's input pin, with the core's own transition at the pin and at"
+  puts $file "its clock pin; in the flat netlist the worst slack of the cells that the pin drives in the tile"
+  puts $file "max and min: the latest and earliest arrival at the core's cells that the output drives"
+  puts $file "check: for the inputs with the largest transitions, the view's constraint at the pin's transitions,"
+  puts $file "and the constraint that flat timing implies; difference: flat less view, in the constraint or the arrival\n"
+  puts $file [format "%-28s %-5s %-4s %8s %8s %10s %10s %10s %10s %10s" pin figure edge "slew/load" "clk slew" \
+    "view" "flat" "check" "flat check" difference]
+  puts $file [join $tile_rows \n]
+  if {[llength $tile_failures]} {
+    puts $file "\nfailures"
+    puts $file [join $tile_failures \n]
+  }
+  close $file
+}
+
 set summary [format "views_vs_flat %s %s %s: %d figures, %d failures, largest difference %.1f ps" \
   $block $mode $corner $compared [llength $failures] $worst]
 if {[info exists worst_key]} {
@@ -265,10 +463,22 @@ if {[llength $failures]} {
 close $file
 
 puts $summary
+if {[info exists tile_summary]} {
+  puts $tile_summary
+  if {[llength $tile_failures]} {
+    puts stderr [join [lrange $tile_failures 0 19] \n]
+    if {[llength $tile_failures] > 20} {
+      puts stderr "... [llength $tile_failures] in all, listed in $out/dmma_tile_in_core_${mode}_$corner.rpt"
+    }
+  }
+}
 if {[llength $failures]} {
   puts stderr [join [lrange $failures 0 19] \n]
   if {[llength $failures] > 20} {
     puts stderr "... [llength $failures] in all, listed in $name.rpt"
   }
+  exit 1
+}
+if {[info exists tile_failures] && [llength $tile_failures]} {
   exit 1
 }
