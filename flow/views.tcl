@@ -54,6 +54,11 @@ if {$view eq "lef"} {
 set ::port_driver none
 set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_constraints [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
+
+# The user of a view loads its input pins. The constraints' load on the input ports stays out of the
+# model's pin capacitance only while no delay has been calculated, and a table point recalculates
+# them, so the load is removed.
+set_load 0 [all_inputs]
 if {$mode eq "shift"} {
   utl::info FLW 964 "[hold_scan_selects] scan selects held at 1 in place of scan_en"
 }

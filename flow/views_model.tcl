@@ -152,8 +152,8 @@ foreach port [all_outputs] {
 # user's cell delay derates of 5% derate as flat timing derates each cell and wire behind it, so it
 # stays without derates. The sign-off tool requires those derates on every cell, the views' included.
 set model $build/views/${design}_${view}_$mode.lib
-write_timing_model -library_name ${design}_$view -cell_name $design $model
 set flat_session [expr {[info exists flat] && $flat}]
+write_timing_model -library_name ${design}_$view -cell_name $design $model
 if {$flat_session} {
   # ports bounded by set_max_delay or with paths to more than one clock get the path search
   set handle [open $model]
@@ -179,9 +179,135 @@ if {$flat_session} {
   set derated [boundary_figures]
 }
 set derated_latencies [clock_latencies]
+
+# The tile's views index their setup and hold constraints by the clock and data transitions at its
+# pins, and their clock-to-output delays and output transitions by the clock transition and the
+# load, over the range that the core presents. The first points are the transitions and the load of
+# the session itself (ideal edges, 4 fF), at which the tables repeat the model's figures. A view from
+# flat timing keeps the model's scalar constraints and load tables.
+set tables [expr {!$flat_session}]
+set clock_transitions {0 30 60 120}
+set data_transitions {0 40 100 200 400}
+set output_loads {1 4 10 20 40}
+
+# Each table point is a timing update with the transitions set at the ports, read from the ports'
+# required times, which is exact for a port whose paths meet one clock, as the tile's do. A path
+# search at each point would take 20 s. The point of the largest transitions is searched as well,
+# and a table that misses it by more than 0.5 ps stops the session.
+proc port_requireds {} {
+  set clock_pin [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+  set figures {}
+  foreach port [all_inputs -no_clocks] {
+    foreach delay {max min} {
+      foreach transition {rise fall} {
+        set slack [get_property $port slack_${delay}_$transition]
+        set arrival [get_property [sta::get_port_pin $port] arrival_${delay}_$transition]
+        if {![string is double -strict $slack] || abs($slack) > 1e6 || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          continue
+        }
+        set figure [expr {$delay eq "max" ? -($slack + $arrival) : $arrival - $slack}]
+        dict set figures [list [get_full_name $port] $transition $delay $clock_pin] $figure
+      }
+    }
+  }
+  return $figures
+}
+
+proc port_outputs {} {
+  set clock_pin [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+  set figures {}
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach delay {max min} {
+      foreach transition {rise fall} {
+        set arrival [get_property $pin arrival_${delay}_$transition]
+        set slew [get_property $pin slew_${delay}_$transition]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          continue
+        }
+        dict set figures [list [get_full_name $port] $transition $delay $clock_pin] [list $arrival $slew]
+      }
+    }
+  }
+  return $figures
+}
+
+if {$tables} {
+  if {[llength [all_clocks]] != 1} {
+    utl::error FLW 966 "tables of $design need exactly one clock, not [llength [all_clocks]]"
+  }
+  set clock_ports [get_ports [lmap source [get_property [lindex [all_clocks] 0] sources] {get_full_name $source}]]
+  set data_ports [all_inputs -no_clocks]
+
+  # setup and hold, with the derates
+  set check_grid {}
+  foreach clock_transition $clock_transitions {
+    set_input_transition $clock_transition $clock_ports
+    foreach data_transition $data_transitions {
+      set_input_transition $data_transition $data_ports
+      dict set check_grid [list $clock_transition $data_transition] [port_requireds]
+    }
+  }
+  set far [list [lindex $clock_transitions end] [lindex $data_transitions end]]
+  set searched_far [boundary_figures $data_ports {}]
+  set_input_transition 0 [concat $clock_ports $data_ports]
+
+  set worst_far 0.0
+  set far_compared 0
+  dict for {key figure} $searched_far {
+    if {![dict exists $derated $key] || ![dict exists $check_grid $far $key]} {
+      continue
+    }
+    set table [expr {[lindex [dict get $derated $key] 1] + [dict get $check_grid $far $key] - [dict get $check_grid {0 0} $key]}]
+    incr far_compared
+    if {abs([lindex $figure 1] - $table) > abs($worst_far)} {
+      set worst_far [expr {[lindex $figure 1] - $table}]
+      set worst_far_key $key
+    }
+  }
+  if {!$far_compared || abs($worst_far) > 0.5} {
+    utl::error FLW 967 [format "setup and hold tables of %s at %s ps: %d figures, %.2f ps off the path search%s" \
+      $design [join $far /] $far_compared $worst_far [expr {[info exists worst_far_key] ? " ($worst_far_key)" : ""}]]
+  }
+}
+
 unset_timing_derate
 set plain [expr {$flat_session ? [slack_figures $searched] : [boundary_figures]}]
 set plain_latencies [clock_latencies]
+
+# clock to output, without the derates
+if {$tables} {
+  set output_grid {}
+  foreach clock_transition $clock_transitions {
+    set_input_transition $clock_transition $clock_ports
+    foreach load $output_loads {
+      set_load $load [all_outputs]
+      dict set output_grid [list $clock_transition $load] [port_outputs]
+    }
+  }
+
+  # the point of the session's own transition and load repeats the path search
+  set worst_output 0.0
+  set outputs_compared 0
+  dict for {key figure} $plain {
+    if {[lindex $figure 0] ne "output"} {
+      continue
+    }
+    set load [lsearch -exact -real -inline $output_loads [dict get $loads [lindex $key 0]]]
+    if {$load eq "" || ![dict exists $output_grid [list 0 $load] $key]} {
+      continue
+    }
+    set difference [expr {[lindex $figure 1] - [lindex [dict get $output_grid [list 0 $load] $key] 0]}]
+    incr outputs_compared
+    if {abs($difference) > abs($worst_output)} {
+      set worst_output $difference
+    }
+  }
+  if {!$outputs_compared || abs($worst_output) > 0.5} {
+    utl::error FLW 968 [format "clock-to-output tables of %s: %d figures, %.2f ps off the path search" \
+      $design $outputs_compared $worst_output]
+  }
+}
 
 # Liberty tables as the model writes them: a header line, then index_1 and values lines
 proc table_value {axis values load} {
@@ -209,6 +335,8 @@ proc with_numbers {line numbers} {
 # differs from the late in its sdf_cond; STA takes the later of the two for max and the earlier for
 # min.
 set adjusted 0
+set tabled 0
+set untabled {}
 set placed_outputs 0
 set compared_plain 0
 set off_model {}
@@ -271,26 +399,100 @@ proc table_arcs {pin type related lines} {
 
   if {$name in {rise_constraint fall_constraint}} {
     set key [list $pin $transition [expr {$type eq "setup_rising" ? "max" : "min"}] $related]
-    set table [lreplace $lines end-1 end-1 [with_numbers $values_line [list [check_value $key [lindex $values 0]]]]]
+    set value [check_value $key [lindex $values 0]]
+    set table [constraint_table $lines $key $value]
+    if {$table eq ""} {
+      set table [lreplace $lines end-1 end-1 [with_numbers $values_line [list $value]]]
+    }
     return [list $table $table]
   }
 
-  if {$name in {cell_rise cell_fall} && $type eq "rising_edge"} {
+  if {$name in {cell_rise cell_fall rise_transition fall_transition} && $type eq "rising_edge"} {
+    set delay_table [string match cell_* $name]
     set late_key [list $pin $transition max $related]
     set early_key [list $pin $transition min $related]
     foreach key [list $late_key $early_key] {
       if {![dict exists $derated $key] || ![dict exists $plain $key]} {
-        lappend unmatched $key
+        if {$delay_table} {
+          lappend unmatched $key
+        }
         return [list $lines $lines]
       }
     }
-    incr ::placed_outputs 2
+    if {$delay_table} {
+      incr ::placed_outputs 2
+    }
+    set late [output_table $lines $late_key [expr {!$delay_table}]]
+    set early [output_table $lines $early_key [expr {!$delay_table}]]
+    if {$late ne "" && $early ne ""} {
+      return [list $late $early]
+    }
+    if {!$delay_table} {
+      return [list $lines $lines]
+    }
     set load [dict get $loads $pin]
     return [lmap key [list $late_key $early_key] {
       lreplace $lines end-1 end-1 [with_numbers $values_line [output_values $key $axis $values $load]]
     }]
   }
   return [list $lines $lines]
+}
+
+# two-dimensional tables over the transitions and loads of the measured points
+proc table_lines {lines template index_1 index_2 rows} {
+  regexp {^(\s+)(\w+)\(} [lindex $lines 0] -> indent name
+  set text_rows [lmap row $rows {string cat \" [join [lmap number $row {format %.5f $number}] ,] \"}]
+  return [list "$indent$name\($template\) \{" \
+    "$indent  index_1(\"[join [lmap number $index_1 {format %.5f $number}] ,]\");" \
+    "$indent  index_2(\"[join [lmap number $index_2 {format %.5f $number}] ,]\");" \
+    "$indent  values([join $text_rows {, }]);" \
+    "$indent\}"]
+}
+
+# a constraint over the clock and data transitions, through the arc's figure at ideal edges
+proc constraint_table {lines key value} {
+  global tables derated check_grid clock_transitions data_transitions
+  if {!$tables || ![dict exists $derated $key]} {
+    return ""
+  }
+  set rows {}
+  foreach clock_transition $clock_transitions {
+    set row {}
+    foreach data_transition $data_transitions {
+      set point [list $clock_transition $data_transition]
+      if {![dict exists $check_grid $point $key]} {
+        lappend ::untabled $key
+        return ""
+      }
+      lappend row [expr {$value + [dict get $check_grid $point $key] - [dict get $check_grid {0 0} $key]}]
+    }
+    lappend rows $row
+  }
+  incr ::tabled
+  return [table_lines $lines constraint_by_transitions $clock_transitions $data_transitions $rows]
+}
+
+# a clock-to-output delay (quantity 0) or output transition (1) over the clock transition and the load
+proc output_table {lines key quantity} {
+  global tables output_grid clock_transitions output_loads
+  if {!$tables} {
+    return ""
+  }
+  set rows {}
+  foreach clock_transition $clock_transitions {
+    set row {}
+    foreach load $output_loads {
+      set point [list $clock_transition $load]
+      if {![dict exists $output_grid $point $key] || ![string is double -strict [lindex [dict get $output_grid $point $key] $quantity]]} {
+        lappend ::untabled $key
+        return ""
+      }
+      lappend row [lindex [dict get $output_grid $point $key] $quantity]
+    }
+    lappend rows $row
+  }
+  incr ::tabled
+  return [table_lines $lines delay_by_transition_and_load $clock_transitions $output_loads $rows]
 }
 
 proc timing_group {pin lines} {
@@ -391,7 +593,21 @@ if {$mode eq "func"} {
 set out {}
 set output_pin 0
 set cleared 0
+set templates 0
 foreach line $outline {
+  if {$tables && !$templates && [string match "  lu_table_template(*" $line]} {
+    foreach {template variables index_1 index_2} [list \
+        constraint_by_transitions {related_pin_transition constrained_pin_transition} $clock_transitions $data_transitions \
+        delay_by_transition_and_load {input_net_transition total_output_net_capacitance} $clock_transitions $output_loads] {
+      lappend out "  lu_table_template($template) \{" \
+        "    variable_1 : [lindex $variables 0];" \
+        "    variable_2 : [lindex $variables 1];" \
+        "    index_1(\"[join [lmap number $index_1 {format %.5f $number}] ,]\");" \
+        "    index_2(\"[join [lmap number $index_2 {format %.5f $number}] ,]\");" \
+        "  \}"
+    }
+    set templates 1
+  }
   if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
     set output_pin 0
   } elseif {[info exists pin] && [regexp {^      direction : output;$} $line]} {
@@ -422,6 +638,9 @@ foreach line $outline {
   }
   lappend out $line
 }
+if {$tables && !$templates} {
+  utl::error FLW 969 "the model of $design has no lu_table_template"
+}
 set file [open [expr {$mode eq "shift" ? $shift_arcs : "$build/views/${design}_$view.lib"}] w]
 puts -nonewline $file [join $out \n]
 close $file
@@ -432,6 +651,19 @@ puts $report [format "%s %s %s: %d setup and hold arcs derated, largest offset %
   $design $view $mode $adjusted $worst_offset $compared_plain [expr {abs($worst_plain)}] $placed_outputs]
 if {$flat_session} {
   puts $report "flat session: figures of [join $searched {, }] by path search, of every other port by its slacks with and without the derates"
+}
+if {$tables} {
+  puts $report [format "tables over clock transitions %s ps, data transitions %s ps, loads %s fF: %d tables" \
+    [join $clock_transitions /] [join $data_transitions /] [join $output_loads /] $tabled]
+  puts $report [format "setup and hold tables at %s ps against the path search: %d figures, largest difference %.4f ps%s" \
+    [join $far /] $far_compared $worst_far [expr {[info exists worst_far_key] ? " ($worst_far_key)" : ""}]]
+  puts $report [format "clock-to-output tables at the session's transition and load against the path search: %d figures, largest difference %.4f ps" \
+    $outputs_compared $worst_output]
+  set untabled [lsort -unique $untabled]
+  puts $report "arcs left without tables, a point having no path: [llength $untabled]"
+  foreach key $untabled {
+    puts $report "  $key"
+  }
 }
 puts $report "output pins written without their net's capacitance: $cleared"
 puts $report "internal clock latency with derates (the view carries it without)"
