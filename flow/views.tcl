@@ -55,9 +55,9 @@ set ::port_driver none
 set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_constraints [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
 
-# The user of a view loads its input pins. The constraints' load on the input ports stays out of the
-# model's pin capacitance only while no delay has been calculated, and a table point recalculates
-# them, so the load is removed.
+# The user of a view loads its input pins, so the constraints' load on the input ports is removed.
+# With it, the delays recalculated after write_timing_model at each table point differ by up to 3 ps
+# from those before (fd_data[63] at SS).
 set_load 0 [all_inputs]
 if {$mode eq "shift"} {
   utl::info FLW 964 "[hold_scan_selects] scan selects held at 1 in place of scan_en"

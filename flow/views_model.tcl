@@ -152,8 +152,8 @@ foreach port [all_outputs] {
 # user's cell delay derates of 5% derate as flat timing derates each cell and wire behind it, so it
 # stays without derates. The sign-off tool requires those derates on every cell, the views' included.
 set model $build/views/${design}_${view}_$mode.lib
-set flat_session [expr {[info exists flat] && $flat}]
 write_timing_model -library_name ${design}_$view -cell_name $design $model
+set flat_session [expr {[info exists flat] && $flat}]
 if {$flat_session} {
   # ports bounded by set_max_delay or with paths to more than one clock get the path search
   set handle [open $model]
@@ -182,9 +182,9 @@ set derated_latencies [clock_latencies]
 
 # The tile's views index their setup and hold constraints by the clock and data transitions at its
 # pins, and their clock-to-output delays and output transitions by the clock transition and the
-# load, over the range that the core presents. The first points are the transitions and the load of
-# the session itself (ideal edges, 4 fF), at which the tables repeat the model's figures. A view from
-# flat timing keeps the model's scalar constraints and load tables.
+# load, over the range that the core presents. The indexes hold the session's own transitions (ideal
+# edges) and load (4 fF), at which the tables repeat the model's figures. A view from flat timing
+# keeps the model's scalar constraints and load tables.
 set tables [expr {!$flat_session}]
 set clock_transitions {0 30 60 120}
 set data_transitions {0 40 100 200 400}
