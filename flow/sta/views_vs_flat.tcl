@@ -80,8 +80,9 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # In shift the netlist's scan flops hold the constraints' scan_en, and the view holds it at its port,
-# which selects the arcs that its shift session wrote with the same case analysis.
-if {$mode eq "shift" && $side eq "flat"} {
+# which selects the arcs that its shift session wrote with the same case analysis. The core with the
+# tiles' views holds it at its scan flops and the tiles' pins.
+if {$mode eq "shift" && $side in {tiles flat}} {
   hold_scan_selects
 }
 
@@ -92,7 +93,11 @@ if {$mode eq "shift" && $side eq "flat"} {
 # view and the core's SPEF. Each input pin of a tile gets its slack for setup and hold, each output
 # the latest and earliest arrival at the core's cells that it drives; an output that drives another
 # tile alone is compared through that tile's input. The flat side takes the slack of the input at the
-# cells behind it in the tile and the arrivals at the same cells of the core.
+# cells behind it in the tile and the arrivals at the same cells of the core. Both sides are timed
+# without clock reconvergence pessimism removal: OpenSTA's slack at a pin inside a path carries an
+# approximate credit (u_tile_0/input2981/A for hold at SS: 215.7 ps, 151.9 ps by path search), and
+# without the removal the two agree. A path from the core into a tile parts from the tile's clock
+# before the tile's clock pin and has no credit to lose.
 proc pin_values {pin quantities} {
   set values {}
   foreach quantity $quantities {
@@ -124,8 +129,8 @@ proc tile_pins {} {
 }
 
 if {$side eq "tiles"} {
+  sta::set_crpr_enabled 0
   set lines {}
-  set worst_slews {}
   foreach entry [tile_pins] {
     lassign $entry tile port direction
     set pin [get_pins $tile/$port]
@@ -351,6 +356,7 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $views] [dict k
 # the tiles' views in the core against the flat netlist, from the figures of the tiles side
 if {$block eq "dmma_core"} {
   require [list $name.tiles]
+  sta::set_crpr_enabled 0
   set file [open $name.tiles]
   set tile_lines [split [string trim [read $file]] \n]
   close $file
