@@ -424,6 +424,9 @@ if {$block eq "dmma_core"} {
     lappend tile_rows "$label [format {%10.1f %10.1f %10s %10s %10.1f}  $view_value $flat_value $check $flat_check $difference]  $status"
   }
 
+  if {!$tile_compared} {
+    lappend tile_failures "no tile pin is timed on both sides"
+  }
   set tile_summary [format "views_vs_flat dmma_tile in dmma_core %s %s: %d figures, %d failures, largest difference %.1f ps" \
     $mode $corner $tile_compared [llength $tile_failures] $tile_worst]
   if {[info exists tile_worst_key]} {
