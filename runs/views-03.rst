@@ -269,5 +269,10 @@ core's constraints without a built clock tree, so its port budgets count
 from the ideal clock edge (a hold slack of -423 ps at
 ``u_tile_4/scan_in[2]`` at SS on both sides); the comparison is not
 affected, but its slacks are not the sign-off's. The tile-pin comparison
-failed on the views of tile-11 (above); its failure when no tile pin is
-timed on both sides (commit ced9105) was not seen.
+failed on the views of tile-11 (above), and on a tile list of the 32
+``scan_en`` figures alone (FF, ``func``, commit ced9105, one-off):
+
+.. code-block:: text
+
+   views_vs_flat dmma_tile in dmma_core func FF: 0 figures, 1 failures, largest difference 0.0 ps, 32 untimed
+   no tile pin is timed on both sides
