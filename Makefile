@@ -121,7 +121,8 @@ $(build)/6_final.gds: $(build)/6_final.odb $(partition_gds) flow/gds/trim_short_
 $(build)/6_final.png: $(build)/6_final.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(build)/6_final.def $@ $(macro_lefs)
 
-# Abstract and one timing model a corner, each mode of a corner in a session of its own, shift first.
+# Abstract and one timing model a corner, each mode of a corner in a session of its own, shift first,
+# the three corners side by side.
 # A block with hardened tiles has its final timing models written from flat timing, with the tiles'
 # netlists and parasitics (flow/sta/views_flat.tcl).
 flat_views := $(if $(and $(partition_views),$(filter 6_final,$(VIEW_STAGE))),yes)
@@ -137,9 +138,9 @@ $(build)/views/$(BLOCK).lef: $(build)/views.hash
 	for view in SS TT FF; do \
 	  for mode in shift func; do \
 	    VIEW=$$view MODE=$$mode $(view_session) || { echo "view $$view $$mode failed, see $(build)/logs/views_$${view}_$$mode.log"; exit 1; }; \
-	  done $(if $(flat_views),&,;) \
+	  done & \
 	done; \
-	$(if $(flat_views),for job in $$(jobs -p); do wait $$job || exit 1; done)
+	for job in $$(jobs -p); do wait $$job || exit 1; done
 	VIEW=lef $(openroad) -log $(build)/logs/views_lef.log flow/views.tcl > /dev/null
 	ls -l $(build)/views
 
