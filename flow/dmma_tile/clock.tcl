@@ -5,84 +5,260 @@ source flow/lib/scan.tcl
 load_design 3_place
 set_dont_use $dont_use_placed
 
-# tree in the flop threshold voltage; the platform's clock wire estimate is M3-like, the tree runs on M5
+# Clustering of registers into leaves and of leaves into branches. Each group starts from an equal
+# share of the points in y order, since the register groups of the tile are mostly tall columns.
+proc clusters {points count} {
+  set points [lsort -real -index 1 $points]
+  set size [expr {double([llength $points]) / $count}]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [centre [lrange $points [expr {int($index * $size)}] [expr {int(($index + 1) * $size) - 1}]]]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set groups [lrepeat [llength $centres] {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set groups [lmap group $groups {expr {[llength $group] ? $group : [continue]}}]
+    set centres [lmap group $groups {centre $group}]
+  }
+  return $groups
+}
+
+proc centre {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+proc clock_buffer {master name input location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_$::clock_vt] $name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  lassign $location x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# the buffers between the port and the gates and register subtrees, and those endpoints
+proc tree_top {net} {
+  set buffers {}
+  set endpoints {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_top_* [$inst getName]]} {
+      lassign [tree_top [[$inst findITerm Y] getNet]] below_buffers below_endpoints
+      lappend buffers $inst {*}$below_buffers
+      lappend endpoints {*}$below_endpoints
+    } else {
+      lappend endpoints $iterm
+    }
+  }
+  list $buffers $endpoints
+}
+
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[string match ICG* $master]} {
+      lappend found {*}[registers_below [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match BUF* $master]} {
+      lappend found {*}[registers_below [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $found
+}
+
+# Groups of endpoints within a span in y, in their order.
+proc by_height {members span size} {
+  set groups {}
+  set group {}
+  foreach member [lsort -real -index 1 $members] {
+    if {[llength $group] && ([lindex $member 1] - [lindex $group 0 1] > $span || [llength $group] >= $size)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $member
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Root next to the port, taps for groups of endpoints, and branch buffers between the two for the
+# endpoints whose registers see the clock a stage earlier than the latest. The latency of each
+# endpoint is taken from the top built before, all on direct taps in the first pass.
+proc build_tree_top {max_tier} {
+  global dbu
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  lassign [tree_top [$port getNet]] buffers endpoints
+
+  set latency {}
+  if {$max_tier > 0} {
+    estimate_parasitics -placement
+    foreach iterm $endpoints {
+      set latest 0.0
+      foreach pin [registers_below [$iterm getNet]] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+      dict set latency $iterm $latest
+    }
+  }
+  set longest [tcl::mathfunc::max 0.0 {*}[dict values $latency]]
+
+  foreach inst $buffers {
+    odb::dbNet_destroy [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm $endpoints {
+    $iterm disconnect
+  }
+
+  set tiers {}
+  foreach iterm $endpoints {
+    set tier [expr {[dict exists $latency $iterm] ? min($max_tier, round(($longest - [dict get $latency $iterm]) / 30.0)) : 0}]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend tiers $tier [list $x $y $iterm]
+  }
+  set taps {}
+  dict for {tier members} $tiers {
+    foreach group [by_height $members [expr {25 * $dbu}] 8] {
+      lappend taps [list {*}[centre $group] $tier [lmap member $group {lindex $member 2}]]
+    }
+  }
+
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set root [clock_buffer BUFx24 clkbuf_top_root [$port getNet] [list [expr {([$box xMin] + [$box xMax]) / 2}] [[$block getCoreArea] yMin]]]
+  set parents [list $root [lmap tap $taps {expr {[lindex $tap 2] == 0 ? $tap : [continue]}}]]
+  set branch 0
+  foreach region [by_height [lmap tap $taps {expr {[lindex $tap 2] > 0 ? $tap : [continue]}}] [expr {60 * $dbu}] 100] {
+    lappend parents [clock_buffer BUFx16f clkbuf_top_branch_$branch $root [centre $region]] $region
+    incr branch
+  }
+  set index 0
+  foreach {parent region} $parents {
+    foreach tap $region {
+      lassign $tap x y tier members
+      set input $parent
+      for {set stage 1} {$stage < $tier} {incr stage} {
+        set input [clock_buffer BUFx12 clkbuf_top_delay_${index}_$stage $input [list $x $y]]
+      }
+      set output [clock_buffer BUFx12 clkbuf_top_tap_$index $input [list $x $y]]
+      foreach iterm $members {
+        $iterm connect $output
+      }
+      incr index
+    }
+  }
+  utl::info FLW 932 "clock top: $index taps, $branch branches, [llength $endpoints] endpoints, latest [format %.1f $longest] ps"
+}
+
+# The tree is built here rather than by clock_tree_synthesis, whose tree for this tile had seven to
+# nine buffer levels and 251 dummy loads. The registers of the port and of each gate are split into
+# leaves of up to 32 within 30 um, whose buffer is placed at their centre, then the leaves of a gate
+# under one trunk, or under branches of up to 20 leaves each. Each gate moves to the centre of its
+# leaves, so that its weak output drives a short wire. All nets of the tree are timed on M5, where
+# they route.
 set clock_vt [vt_tag [lindex $vt_list 0]]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt \
-  -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt] \
-  -sink_clustering_enable
-repair_clock_nets
-
-# Leaf nets route on the signal layers, where a register 63 um from its leaf buffer saw 61 ps of
-# clock slew at TT. Registers more than 40 um from their leaf buffer get a copy of it next to them,
-# fed from the buffer's own input net, whose long wire then routes on the clock layers. A buffer
-# left without a register is removed.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set leaves {}
-foreach net [$block getNets] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
-      lappend leaves $net $iterm
-    }
+set nets [list [[$block findBTerm clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend nets [[$inst findITerm GCLK] getNet]
   }
 }
-foreach {net driver} $leaves {
-  lassign [$driver getAvgXY] found x y
-  set groups {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found sink_x sink_y
-    if {abs($sink_x - $x) + abs($sink_y - $y) <= 40 * $dbu} {
-      continue
-    }
 
-    # far registers within 20 um of a group's first register share its copy
-    set joined 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] first_x first_y members
-      if {abs($sink_x - $first_x) + abs($sink_y - $first_y) <= 20 * $dbu} {
-        lset groups $index 2 [concat $members [list $iterm]]
-        set joined 1
-        break
+set index 0
+foreach net $nets {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y $iterm]
+    }
+  }
+  set leaves {}
+  foreach group [clusters $points [expr {int(ceil([llength $points] / 32.0))}]] {
+    set xs [lmap point $group {lindex $point 0}]
+    set ys [lmap point $group {lindex $point 1}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span > 30 * $dbu} {
+      lappend leaves {*}[clusters $group [expr {max(2, int(ceil([llength $group] / 32.0)))}]]
+    } elseif {[llength $group] > 36} {
+      lappend leaves {*}[clusters $group [expr {int(ceil([llength $group] / 32.0))}]]
+    } else {
+      lappend leaves $group
+    }
+  }
+  set leaves [lmap group $leaves {list {*}[centre $group] $group}]
+
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [centre $leaves] x y
+    [$driver getInst] setLocation [expr {int($x)}] [expr {int($y)}]
+  }
+  set trunk $net
+  if {[llength $leaves] > 1} {
+    set trunk [clock_buffer BUFx24 clkbuf_${index}_trunk $net [centre $leaves]]
+  }
+  set branches [clusters $leaves [expr {int(ceil([llength $leaves] / 20.0))}]]
+  set leaf 0
+  set branch 0
+  foreach group $branches {
+    set parent $trunk
+    if {[llength $branches] > 1} {
+      set parent [clock_buffer BUFx16f clkbuf_${index}_branch$branch $trunk [centre $group]]
+      incr branch
+    }
+    foreach entry $group {
+      set output [clock_buffer BUFx12 clkbuf_${index}_leaf$leaf $parent [lrange $entry 0 1]]
+      foreach point [lindex $entry 2] {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $output
       }
-    }
-    if {!$joined} {
-      lappend groups [list $sink_x $sink_y [list $iterm]]
+      incr leaf
     }
   }
-
-  set buffer [$driver getInst]
-  set input [[$buffer findITerm A] getNet]
-  set index 0
-  foreach group $groups {
-    set members [lindex $group 2]
-    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_far$index"]
-    set branch [odb::dbNet_create $block "[$net getName]_far$index"]
-    $branch setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $branch
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found sink_x sink_y
-      incr sum_x $sink_x
-      incr sum_y $sink_y
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $copy setPlacementStatus PLACED
-    utl::info FLW 921 "[llength $members] registers moved from [$net getName] to a copy of its buffer"
-    incr index
-  }
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-  }
+  utl::info FLW 931 "[$net getName]: [llength $points] registers, $leaf leaves, $branch branches"
+  incr index
 }
+
+set_propagated_clock [all_clocks]
+build_tree_top 0
+build_tree_top 2
 global_connect
 detailed_placement
 check_placement -verbose
