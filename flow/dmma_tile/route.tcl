@@ -25,61 +25,6 @@ estimate_parasitics -global_routing
 # global-route parasitics to the extracted layout.
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 
-# Threshold voltage by slack, SLVT to LVT, then LVT to RVT, on the footprints of the same cells.
-# Every data cell whose pins keep 10 ps over the setup margin is swapped at once, then the swaps
-# on pins that fall below it are undone until none remain. Cells on the clock network other than
-# the registers keep their flavor, since the tree was balanced on it. The swap runs before hold
-# repair, because the smaller pins of the slower cells also speed up the other loads of a net.
-proc swap_threshold_voltage {from to} {
-  set db [ord::get_db]
-  set swapped {}
-  set slower {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![regexp "^(.*)_ASAP7_75t_${from}\$" [$master getName] -> base] || [$master getType] ne "CORE"
-        || [regexp {^(FILLER|DECAP|TAPCELL)} $base]} {
-      continue
-    }
-    set pins [get_pins -of_objects [get_cells [$inst getName]]]
-    if {![string match SDF* $base] && [llength [lmap pin $pins {expr {[sta::is_clock $pin] ? $pin : [continue]}}]]} {
-      continue
-    }
-    if {[$db findMaster ${base}_ASAP7_75t_$to] ne "NULL"
-        && [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] > 40} {
-      lappend swapped $inst $master
-      lappend slower [$db findMaster ${base}_ASAP7_75t_$to]
-    }
-  }
-  foreach {inst master} $swapped target $slower {
-    $inst swapMaster $target
-  }
-  set count [expr {[llength $swapped] / 2}]
-  for {set round 0} {$round < 10} {incr round} {
-    set failing {}
-    foreach {inst master} $swapped {
-      set pins [get_pins -of_objects [get_cells [$inst getName]]]
-      if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] < 30} {
-        lappend failing $inst $master
-      }
-    }
-    if {![llength $failing]} {
-      break
-    }
-    foreach {inst master} $failing {
-      $inst swapMaster $master
-    }
-    set undone [dict keys $failing]
-    set swapped [dict filter $swapped script {inst master} {expr {$inst ni $undone}}]
-  }
-  utl::info FLW 941 "$from to $to: [expr {[llength $swapped] / 2}] of $count cells kept, $round rounds of undoing"
-}
-
-# leakage at SS before and after
-report_power -corner ss > $build/reports/5_leakage_before.rpt
-swap_threshold_voltage SL L
-swap_threshold_voltage L R
-report_power -corner ss > $build/reports/5_leakage_after.rpt
-
 set hold_cells {HB*xp67_ASAP7_75t_*}
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
@@ -96,6 +41,90 @@ check_placement -verbose
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 estimate_parasitics -global_routing
+
+# Threshold voltage by slack, SLVT to LVT, then LVT to RVT, on the footprints of the same cells.
+# Every data cell whose pins keep 40 ps of setup is swapped at once. Swaps are then undone on pins
+# that fall below 30 ps of setup, and on the nets of register inputs that fall below 8 ps of hold,
+# since the smaller pins of the slower cells also speed up the other loads of a net. Cells on the
+# clock network other than the registers keep their flavor, since the tree was balanced on it. The
+# parasitics are estimated again after every change, because the timer otherwise keeps the delays
+# of the old masters.
+proc swap_threshold_voltage {from to} {
+  set db [ord::get_db]
+  set swapped {}
+  set slower {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![regexp "^(.*)_ASAP7_75t_${from}\$" [$master getName] -> base] || [$master getType] ne "CORE"
+        || [regexp {^(FILLER|DECAP|TAPCELL)} $base]} {
+      continue
+    }
+    set pins [get_pins -of_objects [get_cells [$inst getName]]]
+    if {![string match SDF* $base] && [llength [lmap pin $pins {expr {[sta::is_clock $pin] ? $pin : [continue]}}]]} {
+      continue
+    }
+    if {[$db findMaster ${base}_ASAP7_75t_$to] ne "NULL"
+        && [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] > 40} {
+      lappend swapped $inst [$master getName]
+      lappend slower [$db findMaster ${base}_ASAP7_75t_$to]
+    }
+  }
+  set count [expr {[llength $swapped] / 2}]
+  set failed [catch {
+    foreach {inst master} $swapped target $slower {
+      $inst swapMaster $target
+    }
+    for {set round 0} {$round < 10} {incr round} {
+      estimate_parasitics -global_routing
+      set failing {}
+      foreach {inst master} $swapped {
+        set pins [get_pins -of_objects [get_cells [$inst getName]]]
+        if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] < 30} {
+          dict set failing $inst $master
+        }
+      }
+      set by_name [dict create {*}[concat {*}[lmap {inst master} $swapped {list [$inst getName] $inst}]]]
+      foreach pin [all_registers -data_pins] {
+        if {[get_property $pin slack_min] < 8} {
+          foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+            set name [get_full_name [get_cells -of_objects $load]]
+            if {[dict exists $by_name $name]} {
+              set inst [dict get $by_name $name]
+              dict set failing $inst [dict get $swapped $inst]
+            }
+          }
+        }
+      }
+      if {![dict size $failing]} {
+        break
+      }
+      dict for {inst master} $failing {
+        $inst swapMaster [$db findMaster $master]
+      }
+      set swapped [dict filter $swapped script {inst master} {expr {![dict exists $failing $inst]}}]
+    }
+    estimate_parasitics -global_routing
+    if {[sta::worst_slack -max -corner ss] < 30 || [sta::worst_slack -min -corner ff] < $::hold_floor} {
+      error "setup [sta::worst_slack -max -corner ss] ps, hold [sta::worst_slack -min -corner ff] ps"
+    }
+  } message]
+  if {$failed} {
+    foreach {inst master} $swapped {
+      $inst swapMaster [$db findMaster $master]
+    }
+    estimate_parasitics -global_routing
+    utl::warn FLW 942 "$from to $to: every swap undone ($message)"
+    return
+  }
+  utl::info FLW 941 "$from to $to: [dict size $swapped] of $count cells kept, $round rounds of undoing"
+}
+
+# leakage at SS before and after
+set hold_floor [expr {min(8.0, [sta::worst_slack -min -corner ff])}]
+report_power -corner ss > $build/reports/5_leakage_before.rpt
+swap_threshold_voltage SL L
+swap_threshold_voltage L R
+report_power -corner ss > $build/reports/5_leakage_after.rpt
 
 report_stage 5_1_global_route
 save_design 5_1_global_route
