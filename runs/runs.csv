@@ -36,3 +36,4 @@ core-15b,dmma_core,final,76.4,0.0,3.2,0,not judged,,"58d076d, latency without de
 core-15c,dmma_core,final,133.3,0.0,4.4,0,not judged,,"1cbd370: tree nodes towards their parent; final-stage figures; clock tree check 642.1 ps, 134.9 ps at SS: the tile branch unbalanced (tile pins 302.8 to 380.2 ps)"
 core-15d,dmma_core,route,,,,,,,"00888dd: tile branch at its children's mean again; stopped in routing when the sign-off sdc check failed on the tile cells' derate of 1.0"
 core-15e,dmma_core,final,91.2,0.0,3.6,0,0,2754.6,"47183d4 (make signoff, tile-11): SIGNOFF PASS (29), tile PASS (27), 21 of 21 own checks pass, pending empty; insertion 576.2 ps, skew 67.3 ps at SS; 4,046 hold buffers; flat setup +68.0 ps SS, hold +3.6 ps FF; views_vs_flat under 0.05 ps; idle 6.5% at SS"
+tile-12,dmma_tile,final,38.3,0.0,7.6,0,not judged,4340.1,"9e1c9f9: power 7.67 mW at TT (signoff --only power,timing: 9 of 9 pass); tree built by the flow: 160 buffers, insertion 221.9-271.3 ps at SS, skew 49.4 ps; 320 hold cells; SLVT to LVT to RVT by slack at the route stage (LVT 4.4%, SLVT 0%); 57.57% final; layout and logic groups not run"
