@@ -593,21 +593,31 @@ delay derates only.
      - value
    * - setup of an input
      - the latest path delay to a register, less that register's earliest
-       clock latency, plus its library setup
+       clock latency, plus its library setup, as a table over the data and
+       the clock transition at the pins (``dmma_tile``)
    * - hold of an input
      - the latest clock latency of a register, less the earliest path delay
-       to it, plus its library hold
+       to it, plus its library hold, as a table over the same two
+       transitions (``dmma_tile``)
    * - setup of ``rst_n`` (``dmma_core``)
      - the latest path delay to the first synchronizer register plus its
        library setup, without clock latency; there is no hold arc
    * - clock to output, late
      - the latest arrival at the output from the clock edge at the clock
-       pin, as a table over the output load
+       pin, as a table over the output load, and for ``dmma_tile`` over
+       the clock transition too, with the output transition beside it
    * - clock to output, early
      - the earliest arrival, in a second arc on the same pin
    * - internal clock latency
      - the earliest and the latest clock arrival at the registers in
        ``func``, without derates, as the clock tree is measured
+
+The tables of ``dmma_tile`` are indexed at clock transitions of 0, 30, 60
+and 120 ps, data transitions of 0, 40, 100, 200 and 400 ps and output
+loads of 1, 4, 10, 20 and 40 fF, which cover what the core presents at
+every corner (clock pins 28 to 51 ps, data pins up to 296 ps, loads up to
+17.6 fF on tile-11 in core-15e). Each point is one timing update of the
+tile's final database with these transitions and loads at its ports.
 
 Setup figures carry the late derate on the data path and the early one on
 the clock path, hold figures the reverse; the clock-to-output figures and
