@@ -39,6 +39,7 @@ core_early() {
 start model python3 -m pytest -q model
 start tile_unit env TILE_BUILD=build/ci/tile_unit bash tests/tile/run.sh
 start xcheck env BUILD=build/ci/xcheck bash tests/xcheck/run.sh
+start gating env GATING_OUT=build/ci/gating JOBS=2 bash tests/gating/run.sh
 start core_function verdict "$logs/core_function" run signoff/dmma_core.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_core
 start tile_function verdict "$logs/tile_function" run signoff/dmma_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tile
 start tile_flow tile_flow
