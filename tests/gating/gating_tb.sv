@@ -23,6 +23,7 @@ module gating_tb;
   localparam int READY_HOLD = 1;
   localparam int READY_TOGGLE = 2;
   localparam int READY_BEAT_GAP = 3;
+  localparam int READY_RANDOM = 4;
 
   localparam int COMMAND_PRESENT = 1;
 
@@ -318,11 +319,20 @@ module gating_tb;
         ready_phase = !ready_phase;
         res_ready = ready_phase;
       end
-      default: begin
+      READY_BEAT_GAP: begin
         res_ready = ready_wait == 0;
         if (ready_wait > 0) begin
           ready_wait--;
         end
+      end
+      default: begin
+        // runs of either level from one to ready_gap cycles
+        if (ready_wait == 0) begin
+          ready_phase = !ready_phase;
+          ready_wait = 1 + int'(random32() % ready_gap);
+        end
+        ready_wait--;
+        res_ready = ready_phase;
       end
     endcase
     if (!checks_on) begin
@@ -680,6 +690,9 @@ module gating_tb;
     ready_mode = arg(entry, 0);
     ready_gap = arg(entry, 1);
     ready_wait = 0;
+    if (ready_mode == READY_RANDOM && ready_gap == 0) begin
+      fail("random result mode without a run length");
+    end
     note($sformatf("result mode %0d", ready_mode));
   endtask
 

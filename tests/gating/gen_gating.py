@@ -37,6 +37,7 @@ READY_ALWAYS = 0
 READY_HOLD = 1
 READY_TOGGLE = 2
 READY_BEAT_GAP = 3
+READY_RANDOM = 4
 
 COMMAND_WAIT = 0
 COMMAND_PRESENT = 1
@@ -311,6 +312,14 @@ def build_drain():
     script.result_mode(READY_BEAT_GAP, 90)
     script.mma(0, 0, 5, init=True)
     script.idle(IDLE_STRICT)
+
+    # runs of res_ready high and low up to 12, 40 and 150 cycles long across drained steps
+    for run in (12, 40, 150):
+        script.gap(120)
+        script.result_mode(READY_RANDOM, run)
+        for bank, b_slot in ((0, 1), (1, 0), (1, 1)):
+            script.mma(bank, b_slot)
+        script.idle(IDLE_STRICT)
     script.result_mode(READY_ALWAYS)
     return script
 
