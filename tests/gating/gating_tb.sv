@@ -591,8 +591,8 @@ module gating_tb;
     while (load_index < load_allowed || results_owed > 0 || (with_command && cmd_pending)) begin
       @(posedge clk);
       if ($realtime - last_progress > 20000.0) begin
-        fail($sformatf("no progress for 20 us: %0d of %0d load beats, %0d result beats owed, command %s",
-                       load_index, load_allowed, results_owed, cmd_pending ? "waiting" : "taken"));
+        fail($sformatf("no progress for 20 us: %0d of %0d load beats, %0d result beats owed, %0d command waiting",
+                       load_index, load_allowed, results_owed, cmd_pending));
       end
     end
   endtask
