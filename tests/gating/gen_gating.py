@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Stimulus and expected results of the gating testbench (tests/gating/gating_tb.sv).
-
-Writes <case>.script.hex, <case>.load.hex and <case>.result.hex for every case into the folder given
-on the command line. Every expected value comes from the command-level model; the seeds are fixed.
-"""
+"""Scripts, load beats and expected result beats of the gating testbench, from the command-level model."""
 
 import os
 import random

@@ -30,7 +30,9 @@ cat "$out/gen.log"
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || stop "no file list"
 
-# one simulator binary per design, built from a file list
+# Icarus takes more than two seconds a clk cycle while the tiles' bit-level arithmetic runs, which is
+# far too slow for one step, so the testbench runs in Verilator. Random initial state stands in for X:
+# every case starts from its own seed, and an output that no reset reaches can show up as a stray value.
 build() {
   local name=$1
   shift
