@@ -65,6 +65,7 @@ start views_vs_flat env OUT=$out/views_vs_flat THREADS=2 bash flow/sta/views_vs_
 start scan_sim_dmma_tile env BLOCK=dmma_tile SCAN_OUT=$out/scan_dmma_tile bash flow/scan/shift_sim.sh
 start scan_sim_dmma_core env BLOCK=dmma_core SCAN_OUT=$out/scan_dmma_core bash flow/scan/shift_sim.sh
 start xcheck env BUILD=$out/xcheck bash tests/xcheck/run.sh
+start gating_netlist env NETLIST=1 GATING_OUT=$out/gating_netlist JOBS=2 bash tests/gating/run.sh
 start idle_power bash flow/power/idle_power.sh
 start idle_power_dmma_core env POWER_CORE_OUT=$out/power_core bash flow/power/idle_power_core.sh
 
