@@ -24,12 +24,17 @@ module gating_tb;
   localparam int READY_TOGGLE = 2;
   localparam int READY_BEAT_GAP = 3;
   localparam int READY_RANDOM = 4;
+  localparam int READY_STALL = 5;
 
   localparam int COMMAND_PRESENT = 1;
 
   localparam int SCRIPT_DEPTH = 512;
   localparam int LOAD_DEPTH = 8192;
   localparam int RESULT_DEPTH = 2048;
+
+  // the core clock must stop once the core has been idle for IDLE_EDGES
+  localparam int IDLE_EDGES = 32;
+  localparam int QUIET_EDGES = 32;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -121,6 +126,7 @@ module gating_tb;
   int reset_samples = 0;
   int blocked_samples = 0;
   int busy_reads = 0;
+  int quiet_windows = 0;
   logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
 
   // clk side
@@ -144,6 +150,9 @@ module gating_tb;
   int ready_gap = 0;
   int ready_wait = 0;
   bit ready_phase = 0;
+  int ready_span = 0;
+  int stall_taken = 0;
+  int stall_phase = 0;
   bit disable_check = 0;
   bit previous_stalled = 0;
   logic [255:0] previous_data = 0;
@@ -156,6 +165,13 @@ module gating_tb;
   longint core_fall_edge = 0;
   longint core_rise_edge = -1;
   bit core_in_reset = 1;
+
+  // tile clock
+  longint tile_edges = 0;
+
+  always @(posedge dut.u_tile_0.clk) begin
+    tile_edges++;
+  end
 
   // hclk side
   bit bus_busy = 0;
@@ -294,6 +310,14 @@ module gating_tb;
       if (ready_mode == READY_BEAT_GAP) begin
         ready_wait = ready_gap;
       end
+      if (ready_mode == READY_STALL && stall_phase == 0) begin
+        stall_taken++;
+        if (stall_taken == ready_gap) begin
+          stall_phase = 1;
+          ready_wait = ready_span;
+          note($sformatf("res_ready low after beat %0d", result_index));
+        end
+      end
     end
   endtask
 
@@ -325,6 +349,16 @@ module gating_tb;
           ready_wait--;
         end
       end
+      READY_STALL: begin
+        if (stall_phase == 1 && ready_wait == 0) begin
+          stall_release();
+          stall_phase = 2;
+        end
+        res_ready = stall_phase != 1;
+        if (stall_phase == 1) begin
+          ready_wait--;
+        end
+      end
       default: begin
         // runs of either level from one to ready_gap cycles
         if (ready_wait == 0) begin
@@ -338,6 +372,18 @@ module gating_tb;
     if (!checks_on) begin
       res_ready = 0;
     end
+  endtask
+
+  // The drain must be waiting for credit at its last group when res_ready returns, or the case does
+  // not test the hold after it. Only the RTL has the drain's registers.
+  task automatic stall_release();
+`ifndef GATING_NETLIST
+    if (dut.u_drain.job_valid !== 1'b1 || dut.u_drain.slot !== 5'd28 || dut.u_drain.credit !== 3'd0) begin
+      fail($sformatf("drain not stalled at its last group when res_ready returns: job %b slot %0d credit %0d",
+                     dut.u_drain.job_valid, dut.u_drain.slot, dut.u_drain.credit));
+    end
+`endif
+    note("res_ready high again");
   endtask
 
   task automatic clock_sample();
@@ -632,6 +678,7 @@ module gating_tb;
     logic [31:0] status = arg(entry, 0);
     logic [31:0] value;
     int polls = 0;
+    longint idle_edge;
 
     wait_ports();
     wait_snapshot();
@@ -649,11 +696,34 @@ module gating_tb;
       end
     end
     ahb_expect(ADDR_STATUS, status, "STATUS");
+    idle_edge = clk_edges;
     ahb_expect(ADDR_STEPS, arg(entry, 1), "STEPS");
     ahb_expect(ADDR_COMMANDS, arg(entry, 2), "COMMANDS");
     ahb_expect(ADDR_CTRL, arg(entry, 3), "CTRL");
     ahb_expect(ADDR_ID, ID_VALUE, "ID");
     note($sformatf("idle: STATUS %h after %0d polls", status, polls));
+    if (status[1]) begin
+      fail("idle entry with BUSY expected");
+    end
+    quiet_check(idle_edge);
+  endtask
+
+  // no edge on the tile clock pin once the core has been idle since the read of BUSY 0
+  task automatic quiet_check(longint idle_edge);
+    longint start;
+    while (clk_edges - idle_edge < IDLE_EDGES) begin
+      @(posedge clk);
+    end
+    start = tile_edges;
+    wait_cycles(QUIET_EDGES);
+    if (cmd_pending || load_index < load_allowed || results_owed > 0) begin
+      fail("traffic during the idle window");
+    end
+    if (tile_edges != start) begin
+      fail($sformatf("%0d edges on u_tile_0.clk in the %0d cycles after %0d idle cycles", tile_edges - start,
+                     QUIET_EDGES, IDLE_EDGES));
+    end
+    quiet_windows++;
   endtask
 
   task automatic ctrl_op(logic [255:0] entry);
@@ -689,9 +759,15 @@ module gating_tb;
   task automatic result_mode_op(logic [255:0] entry);
     ready_mode = arg(entry, 0);
     ready_gap = arg(entry, 1);
+    ready_span = arg(entry, 2);
     ready_wait = 0;
+    stall_taken = 0;
+    stall_phase = 0;
     if (ready_mode == READY_RANDOM && ready_gap == 0) begin
       fail("random result mode without a run length");
+    end
+    if (ready_mode == READY_STALL && (ready_gap == 0 || ready_span == 0)) begin
+      fail("stall result mode without its beats and length");
     end
     note($sformatf("result mode %0d", ready_mode));
   endtask
@@ -844,12 +920,12 @@ module gating_tb;
       fail($sformatf("%0d of %0d result beats and %0d of %0d load beats", result_index, result_count, load_index,
                      load_count));
     end
-    if (beats_checked == 0 || reads_checked == 0 || port_samples == 0) begin
+    if (beats_checked == 0 || reads_checked == 0 || port_samples == 0 || quiet_windows == 0) begin
       fail("nothing checked");
     end
-    $display("case %s: %0d result beats, %0d register reads (%0d with BUSY owed), %0d port samples (%0d in reset, %0d disabled), %0d clk cycles",
+    $display("case %s: %0d result beats, %0d register reads (%0d with BUSY owed), %0d port samples (%0d in reset, %0d disabled), %0d idle windows, %0d clk cycles",
              case_name, beats_checked, reads_checked, busy_reads, port_samples, reset_samples, blocked_samples,
-             clk_edges);
+             quiet_windows, clk_edges);
     $display("GATING PASS %s", case_name);
     $finish;
   end

@@ -34,6 +34,7 @@ READY_HOLD = 1
 READY_TOGGLE = 2
 READY_BEAT_GAP = 3
 READY_RANDOM = 4
+READY_STALL = 5
 
 COMMAND_WAIT = 0
 COMMAND_PRESENT = 1
@@ -137,8 +138,8 @@ class Script:
         self.waiting = None
         self.entry(OP_ACCEPT, [cycles])
 
-    def result_mode(self, mode, cycles=0):
-        self.entry(OP_RESULT_MODE, [mode, cycles])
+    def result_mode(self, mode, cycles=0, span=0):
+        self.entry(OP_RESULT_MODE, [mode, cycles, span])
 
     def hold_span(self, after, limit):
         self.entry(OP_HOLD_SPAN, [self.core.steps, after, limit])
@@ -295,6 +296,15 @@ def build_drain():
     script.hold_span(300, 6000)
     script.result_mode(READY_ALWAYS)
     script.idle(IDLE_STRICT)
+
+    # res_ready low after two beats of a lone drained step, until the drain waits for credit at its
+    # last group, then high; the last group leaves the drain after every other unit has gone idle
+    for span in (60, 150):
+        script.gap(120)
+        script.result_mode(READY_STALL, 2, span)
+        script.mma(0, 0, 5, init=True)
+        script.idle(IDLE_STRICT)
+    script.result_mode(READY_ALWAYS)
 
     # res_ready toggling at the end of two steps
     script.gap(120)

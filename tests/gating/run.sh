@@ -148,7 +148,7 @@ with open(sys.argv[1], "w") as handle:
         handle.write(found[name] + "\n\n")
 PYTHON
   grep -q "^module TAPCELL\|^module FILLER\|^module DECAP" "$cells/empty.v" || stop "no empty cell models"
-  build netlist "$out/dmma_core_sim.v" "$out/dmma_tile_sim.v" "$out/cells.v" "$cells/empty.v" \
+  build netlist +define+GATING_NETLIST "$out/dmma_core_sim.v" "$out/dmma_tile_sim.v" "$out/cells.v" "$cells/empty.v" \
     tests/gating/models/SDFHx1_ASAP7_75t_R.v tb/models/ICGx2_ASAP7_75t_R.v tb/models/ICGx4_ASAP7_75t_R.v \
     tb/models/fakeram_256x64.v || stop "netlist does not build, see $out/netlist/build.log"
   name=netlist
