@@ -173,6 +173,22 @@ module gating_tb;
     tile_edges++;
   end
 
+  // SRAM clock edges since the core reset was asserted, RTL only
+  int ram_edges [10];
+  int reset_ram_checks = 0;
+`ifndef GATING_NETLIST
+  always @(posedge dut.u_bank_a0.u_ram.clk) ram_edges[0]++;
+  always @(posedge dut.u_bank_a1.u_ram.clk) ram_edges[1]++;
+  always @(posedge dut.u_bank_bc0.u_ram.clk) ram_edges[2]++;
+  always @(posedge dut.u_bank_bc1.u_ram.clk) ram_edges[3]++;
+  always @(posedge dut.u_bank_bc2.u_ram.clk) ram_edges[4]++;
+  always @(posedge dut.u_bank_bc3.u_ram.clk) ram_edges[5]++;
+  always @(posedge dut.u_bank_bc4.u_ram.clk) ram_edges[6]++;
+  always @(posedge dut.u_bank_bc5.u_ram.clk) ram_edges[7]++;
+  always @(posedge dut.u_bank_bc6.u_ram.clk) ram_edges[8]++;
+  always @(posedge dut.u_bank_bc7.u_ram.clk) ram_edges[9]++;
+`endif
+
   // hclk side
   bit bus_busy = 0;
   bit bus_checks_on = 0;
@@ -522,6 +538,9 @@ module gating_tb;
   task automatic core_fall();
     rst_n = 0;
     core_fall_edge = clk_edges;
+    foreach (ram_edges[bank]) begin
+      ram_edges[bank] = 0;
+    end
     core_in_reset = 1;
     previous_stalled = 0;
     note("rst_n low");
@@ -533,6 +552,14 @@ module gating_tb;
     if (results_owed != 0 || load_owed != 0 || cmd_pending) begin
       fail("core reset with traffic in flight");
     end
+`ifndef GATING_NETLIST
+    foreach (ram_edges[bank]) begin
+      if (ram_edges[bank] == 0) begin
+        fail($sformatf("SRAM %0d saw no clock edge in the core reset", bank));
+      end
+    end
+    reset_ram_checks++;
+`endif
     rst_n = 1;
     core_rise_edge = clk_edges;
     core_in_reset = 0;
@@ -923,9 +950,9 @@ module gating_tb;
     if (beats_checked == 0 || reads_checked == 0 || port_samples == 0 || quiet_windows == 0) begin
       fail("nothing checked");
     end
-    $display("case %s: %0d result beats, %0d register reads (%0d with BUSY owed), %0d port samples (%0d in reset, %0d disabled), %0d idle windows, %0d clk cycles",
+    $display("case %s: %0d result beats, %0d register reads (%0d with BUSY owed), %0d port samples (%0d in reset, %0d disabled), %0d idle windows, %0d resets with SRAM edges, %0d clk cycles",
              case_name, beats_checked, reads_checked, busy_reads, port_samples, reset_samples, blocked_samples,
-             quiet_windows, clk_edges);
+             quiet_windows, reset_ram_checks, clk_edges);
     $display("GATING PASS %s", case_name);
     $finish;
   end
