@@ -66,6 +66,8 @@ start scan_sim_dmma_tile env BLOCK=dmma_tile SCAN_OUT=$out/scan_dmma_tile bash f
 start scan_sim_dmma_core env BLOCK=dmma_core SCAN_OUT=$out/scan_dmma_core bash flow/scan/shift_sim.sh
 start xcheck env BUILD=$out/xcheck bash tests/xcheck/run.sh
 start gating_netlist env NETLIST=1 GATING_OUT=$out/gating_netlist JOBS=2 bash tests/gating/run.sh
+# the same testbench must fail on every fault patch of the core gate's enable
+start gating_faults env FAULTS=1 GATING_OUT=$out/gating_faults JOBS=2 bash tests/gating/run.sh
 start idle_power bash flow/power/idle_power.sh
 start idle_power_dmma_core env POWER_CORE_OUT=$out/power_core bash flow/power/idle_power_core.sh
 
