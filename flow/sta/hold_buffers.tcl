@@ -22,7 +22,8 @@ proc load_class {iterm} {
 set counts {}
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  # the core's gate counter registers are named hold too
+  if {![string match hold* [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
     continue
   }
   incr total
