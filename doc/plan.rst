@@ -566,16 +566,20 @@ The core's clock trees are built by bisection rather than as the trunk
 described above (runs/core-10.rst, runs/core-12.rst, runs/core-13.rst). The registers and SRAM
 clock pins of each clock net are split in halves across their longer side
 until a leaf has at most 16 pins within 40 um, and each SRAM clock pin gets
-a leaf of its own. A clock gate of more than 64 registers is first split
-into copies that each drive a local group. Each gate is sized to x4 and
-placed at its leaves, which it drives directly up to three, else through a
-tree of its own. The trees from the ``clk`` and ``hclk`` ports have their
-root at the port and each node at the middle of the two it drives, with
-BUFx12 repeaters on wires over 50 um. Every gate and leaf group is then
-padded with BUFx2 stages to the latest group's mean arrival at SS. The
+a leaf of its own, driven by the SRAM's gate. A clock gate of more than 64
+registers is first split into copies that each drive a local group. Each
+gate is sized to x4 and placed at its leaves, which it drives directly up to
+three, else through a tree of its own. The core gate ``u_gate_core`` is an
+ICGx8DC at the ``clk`` port, in place of the root buffer of the tree that
+it drives (runs/core-16.rst). That tree and the trees from the ``clk`` and
+``hclk`` ports, the first of which carries only the free-running logic of
+``clk`` beside the core gate, have their root at the port and each node at
+the middle of the two it drives, with BUFx12 repeaters on wires over 50 um. Every gate and leaf group is then
+padded with BUFx2 stages to the latest group's mean arrival at SS, those of
+the free-running tree to the latest group of the gated one. The
 delay that every group below a tree node needs is placed ahead of that
 node, level by level from the port, and only the rest ahead of each group
-(runs/core-14.rst). The tiles' clock pins are fed from the port by a binary tree of their own,
+(runs/core-14.rst). The tiles' clock pins are fed from the core gate by a binary tree of their own,
 whose delay buffers bring the middle of the tile registers' latency (clock
 pin plus the internal latency of the SS view) to 24 ps before the middle of
 the core registers' range, the offset that routing added on core-12. After
@@ -586,7 +590,8 @@ register stays within 90 ps of the core's latest; it then repairs hold and
 routes the changed nets again (runs/core-13.rst). A chain is judged after
 the chains above it and loses only what each of its branches can lose. The
 stage extracts its routed result and repairs hold again until hold at FF
-holds 2 ps (runs/core-14.rst).
+holds 2 ps (runs/core-14.rst), with a kit hold cell in front of any pin that
+the last round's repair leaves under 2 ps (runs/core-16.rst).
 
 The scan chains of both levels are stitched at global placement, before the
 clock tree. Once the tree is built, each chain is put in order of clock leaves
