@@ -562,6 +562,13 @@ reason from a report, a review finding or a failing test, and its commit
 message names it. Cell counts, outlines and budgets measured on the routed
 levels are recorded in runs/ and in the README's table of targets.
 
+The tile's clock tree is built by its flow rather than by the tree builder
+(runs/tile-12.rst). Registers are clustered into leaves of at most 32 within
+30 um, the leaves of each clock gate hang from one BUFx24 trunk, each gate
+sits at the centre of its leaves, and a BUFx24 root next to the ``clk`` pin
+drives the gates through BUFx12 taps. After routing, data cells move to a
+slower threshold voltage where their slack allows.
+
 The core's clock trees are built by bisection rather than as the trunk
 described above (runs/core-10.rst, runs/core-12.rst, runs/core-13.rst). The registers and SRAM
 clock pins of each clock net are split in halves across their longer side
