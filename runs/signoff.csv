@@ -22,15 +22,15 @@ dmma_tile,bench_idle_start_ns,5986
 dmma_tile,bench_load_end_ns,4790
 dmma_tile,bench_load_start_ns,2231
 dmma_tile,bench_step_cycles,256
-dmma_tile,cell_area_um2,4392.37
+dmma_tile,cell_area_um2,4298.77
 dmma_tile,core_area_um2,7539.38
 dmma_tile,die_area_um2,7981.09
 dmma_tile,excepted_endpoints,0
 dmma_tile,exceptions,2
-dmma_tile,hold_slack_ns,0.006027
+dmma_tile,hold_slack_ns,0.007563
 dmma_tile,period_ns,1.25
-dmma_tile,power_mw,8.47518
-dmma_tile,setup_slack_ns,0.068026
+dmma_tile,power_mw,7.61812
+dmma_tile,setup_slack_ns,0.03829
 dmma_tile,synth_cells,34688
 dmma_tile,timed_endpoints,10798
-dmma_tile,wire_length_um,196160
+dmma_tile,wire_length_um,193032

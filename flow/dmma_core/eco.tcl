@@ -19,6 +19,11 @@ set ::clock_tree_built 1
 load_design 5_route
 set_dont_use $dont_use_placed
 read_spef $spef
+
+# The port budgets count from the mean clock arrival at the registers, which the constraints take
+# when they are read. Read before the extracted wires, they left ld_data 8.9 ps short of hold at FF
+# under sign-off on core-16c, so they are read again after every read_spef.
+read_constraints $sdc_func
 report_stage 5_eco_before
 
 set block [ord::get_db_block]
@@ -318,9 +323,10 @@ proc route_changed {} {
 }
 
 proc repair_round {spef} {
-  global block before wired touched_nets build
+  global block before wired touched_nets build sdc_func
   estimate_parasitics -placement
   read_spef $spef
+  read_constraints $sdc_func
   unset_case_analysis [get_ports scan_en]
   repair_design
   repair_timing -hold -hold_margin 8 -verbose
@@ -400,6 +406,7 @@ for {set round 2} {$round <= 4} {incr round} {
   exec env BLOCK=$::env(BLOCK) THREADS=$::env(THREADS) DB=$build/5_eco.odb SPEF=$spef \
     openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/dmma_core/extract.tcl >& $build/logs/5_eco_extract_$round.log
   read_spef $spef
+  read_constraints $sdc_func
   unset_case_analysis [get_ports scan_en]
   set hold [sta::worst_slack -min -corner ff]
   set_case_analysis 0 [get_ports scan_en]
