@@ -5,7 +5,8 @@ module dmma_power_trace;
 
   dmma_tb bench ();
 
-  wire clk = bench.dut.u_tile_0.clk;
+  wire clk = bench.dut.clk;
+  wire tile_clk = bench.dut.u_tile_0.clk;
 
   wire [212:0] tile_inputs = {
     bench.dut.u_tile_0.rst_n,
@@ -42,8 +43,15 @@ module dmma_power_trace;
 
   string port_file;
   int ports;
+  int tile_rises = 0;
 
-  // port values at every falling edge, which the gate-level run replays
+  // the core may gate the tile's clock, so its rising edges are counted apart
+  always @(posedge tile_clk) begin
+    tile_rises = tile_rises + 1;
+  end
+
+  // Port values at every falling edge of clk, which the gate-level run replays, with a flag for a
+  // tile clock edge in the half period before.
   initial begin
     if (!$value$plusargs("ports=%s", port_file)) begin
       port_file = "build/power/tile_ports.txt";
@@ -54,7 +62,11 @@ module dmma_power_trace;
     end
     forever begin
       @(negedge clk);
-      $fwrite(ports, "%0.3f %h %h\n", $realtime, tile_inputs, tile_outputs);
+      if (tile_rises > 1) begin
+        $fatal(1, "tile clock rose %0d times in the cycle before %0.3f ns", tile_rises, $realtime);
+      end
+      $fwrite(ports, "%0.3f %h %h %0d\n", $realtime, tile_inputs, tile_outputs, tile_rises);
+      tile_rises = 0;
     end
   end
 

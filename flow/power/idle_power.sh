@@ -29,7 +29,7 @@ sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $out/dmma_tile_replay_cells
 echo "+timescale+1ns/1ps" > $out/replay.cmd
 iverilog -c $out/replay.cmd -g2012 -s dmma_tile_replay -o $out/replay.vvp \
   flow/power/dmma_tile_replay.sv $out/dmma_tile_replay.v flow/power/models/SDFHx1_ASAP7_75t_R.v \
-  tb/models/ICGx2_ASAP7_75t_R.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v \
+  tb/models/ICGx2_ASAP7_75t_R.v tb/models/ICGx4_ASAP7_75t_R.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v \
   $cells/asap7sc7p5t_OA_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/empty.v > $out/iverilog.log 2>&1
 
 # one replay a window, each checking the tile outputs against the RTL at every falling edge
@@ -44,10 +44,14 @@ for window in load idle; do
   grep -q "^REPLAY PASS" $out/replay_$window.log
 done
 
-# power of each window, a thread each; every pin must carry an activity from its window
-THREADS=1 WINDOW=load $openroad -log $out/load.log flow/power/idle_power.tcl > /dev/null &
+# power of each window, a thread each, with the tile's clock edges in the window; every pin must
+# carry an activity from its window
+clock_window() {
+  sed -n 's/^replay: window of \([0-9]\+\) cycles, \([0-9]\+\) clock edges$/\1 \2/p' $out/replay_$1.log | grep .
+}
+CLOCK_WINDOW=$(clock_window load) THREADS=1 WINDOW=load $openroad -log $out/load.log flow/power/idle_power.tcl > /dev/null &
 load_pid=$!
-THREADS=1 WINDOW=idle $openroad -log $out/idle.log flow/power/idle_power.tcl > /dev/null
+CLOCK_WINDOW=$(clock_window idle) THREADS=1 WINDOW=idle $openroad -log $out/idle.log flow/power/idle_power.tcl > /dev/null
 wait $load_pid
 for window in load idle; do
   if ! grep -q "^unannotated *0$" $out/$window.annotation.rpt; then

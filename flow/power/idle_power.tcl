@@ -23,6 +23,15 @@ if {[file exists $build/$stage.spef]} {
 }
 
 read_vcd -scope dmma_tile_replay/dut $power_dir/$window.vcd
+
+# the core stops the tile's clock in idle; its clock is stretched as in flow/power/idle_power_core.tcl
+lassign $::env(CLOCK_WINDOW) cycles edges
+set period [get_property [get_clocks clk] period]
+if {$edges != $cycles} {
+  set stretched [expr {$edges == 0 ? $period * $cycles * 1e9 : $period * $cycles / $edges}]
+  create_clock -name clk -period $stretched -waveform [list 0 [expr {$period / 2}]] [get_ports clk]
+  set_propagated_clock [all_clocks]
+}
 report_activity_annotation > $power_dir/$window.annotation.rpt
 report_activity_annotation -report_unannotated > $power_dir/$window.unannotated.rpt
 report_power -digits 6 > $power_dir/$window.power.rpt

@@ -14,7 +14,7 @@ BLOCK=$block SCAN_DB=$database SCAN_OUT=$out $openroad -log $out/netlist.log flo
 # The kit has simulation models of the RVT cells only, so the other threshold voltages take the RVT
 # models. Every scan flop size takes the SDFHx1 model, whose delayed output lets a flop behind a
 # clock gate take the old value of an ungated neighbour.
-sed -E 's/^( +)SDFHx[0-9]+_ASAP7_75t_[A-Z]+ /\1SDFHx1_ASAP7_75t_R /; s/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
+sed -E 's/^( +)SDFHx[0-9]+_ASAP7_75t_[A-Z]+ /\1SDFHx1_ASAP7_75t_R /; s/^( +)ICGx[0-9a-zA-Z]+_ASAP7_75t_[A-Z]+ /\1ICGx4_ASAP7_75t_R /; s/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
   $out/$block.v > $out/${block}_sim.v
 
 # tiles of the core pass their chains straight through

@@ -118,7 +118,7 @@ if [ "$netlist" = 1 ]; then
   # The kit has simulation models of the RVT cells only, so the other threshold voltages take the RVT
   # models, and every scan flop size takes the project's SDFHx1 model.
   for block in dmma_core dmma_tile; do
-    sed -E 's/^( +)SDFHx[0-9]+_ASAP7_75t_[A-Z]+ /\1SDFHx1_ASAP7_75t_R /; s/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
+    sed -E 's/^( +)SDFHx[0-9]+_ASAP7_75t_[A-Z]+ /\1SDFHx1_ASAP7_75t_R /; s/^( +)ICGx[0-9a-zA-Z]+_ASAP7_75t_[A-Z]+ /\1ICGx4_ASAP7_75t_R /; s/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
       "build/$block/6_final.v" > "$out/${block}_sim.v"
   done
 
