@@ -1,5 +1,83 @@
-Bisoke-DMMA 1.0 release notes
-==============================
+Bisoke-DMMA release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power in the clock distributions of both levels and
+in the SRAM clocks. Its figures are those of run tile-12 for the tile and
+run @CORE@ for the core, judged in one ``make signoff`` at commit @COMMIT@.
+@VERDICT@
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - gain
+   * - core clock gate ``u_gate_core`` at the clock root, enabled while a
+       command, load, step, drain or result beat is pending, through reset
+       and for eight edges after (doc/plan.rst, Clock gating)
+     - idle standard-cell power of the core with its tiles at SS from
+       6.137 to @IDLE_SS@ mW; the tiles and the top's gated tree draw no
+       dynamic power in idle
+   * - a gate in each ``dmma_sram``, open only at an access and through reset
+     - SRAM power on the workload at TT from about 83.0 to @SRAM@ mW
+       (estimate, typical-only SRAM view)
+   * - the tile's clock tree built by its flow: 160 buffers, no dummy loads
+       (runs/tile-12.rst)
+     - tile clock power on the workload at TT from 1.39 to 0.673 mW
+   * - threshold voltage by slack after the tile's routing
+     - tile leakage at SS in idle from 0.270 to about 0.107 mW a tile; no
+       SLVT cell left in the tile
+   * - the tile's views as tables over clock and data transition and
+       output load (runs/views-03.rst)
+     - the core is timed through the tile at the transitions it presents;
+       the release 1.0 views were optimistic by up to 90 ps of setup at slow
+       tile input transitions
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the sign-off workload at TT (``power_mw``, the sign-off command's
+figure; each tile counts at its own run's figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW)
+     - 1.0 (tile-11, core-15e, 47183d4)
+     - 1.1 (tile-12, @CORE@, @COMMIT@)
+   * - tile: clock / sequential / combinational / leakage
+     - 1.39 / 1.68 / 5.41 / 0.02
+     - 0.673 / 1.609 / 5.336 / 0.007
+   * - tile total (goal 8.0)
+     - 8.475
+     - 7.618
+   * - core: eight tiles
+     - 67.80
+     - 60.94
+   * - core: ten SRAMs (estimate)
+     - 82.98
+     - @SRAM@
+   * - core: top's clock / sequential / combinational
+     - 2.047 / 1.320 / 1.670
+     - @TOPPARTS@
+   * - core total (goal 148.0)
+     - 155.82
+     - @POWER@
+
+Idle and full load of the core's standard cells with its eight tiles
+(flow/power/idle_power_core.sh; SRAMs excluded):
+
+@IDLETABLE@
+
+Release 1.0
+-----------
+
 
 Bisoke-DMMA 1.0 is the FP64 matrix-multiply core ``dmma_core`` for ASAP7 at
 800 MHz, with its hard partition ``dmma_tile``, routed to GDS at both
@@ -10,7 +88,7 @@ gave SIGNOFF PASS on both levels on the same layouts, the tile with 28
 checks and the core with 30, with nothing open.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +126,7 @@ Contents
        into build/handoff/ (integration notes, section Views)
 
 Results against the specification
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures of the ``make signoff`` run at commit 47183d4 (tile-11, core-15e),
 as recorded in runs/ and the README. Timing figures are at SS with 5% OCV
@@ -177,7 +255,7 @@ lie within 30 ps of their mean clock arrival. The sign-off ``clocks``
 check holds them to 62.5 ps: the farthest is 26.7 ps from the mean at FF (``u_load.input_data[227]``) and 25.4 ps at SS, within the plan's 30 ps.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The core's clock trees are built by bisection and padded to a common
   arrival on placement parasitics, and the ECO stage takes stages out of
@@ -208,7 +286,7 @@ Known weaknesses
   are not reached.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing is open: signoff/pending is empty, and every check of the project's
 own passes in the ``make signoff`` at commit 47183d4. Items that the

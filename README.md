@@ -10,10 +10,10 @@ gather and an AHB-Lite slave. A step takes 256 cycles, back to back.
 
 <img src="runs/dmma_tile_final.png" alt="dmma_tile, routed" width="120">
 
-`dmma_tile` routed (run tile-11), 51.4 x 155.3 um, with its A and
+`dmma_tile` routed (run tile-12), 51.4 x 155.3 um, with its A and
 drain pins on the west and east edges and its feeder, clock, reset and scan
 pins on the south edge. The core's picture is runs/dmma_core_final.png
-(run core-15e). In both, flow/layout_image.py draws scan flops blue, clock
+(run @CORE@). In both, flow/layout_image.py draws scan flops blue, clock
 gates red, buffers and inverters (hold buffers included) orange, other
 logic grey, the routed clock nets pink and the pins green, and leaves out
 fill, decap and tap cells. The core's tiles are blue-grey boxes and its
@@ -22,47 +22,18 @@ version of the script (runs/tile-02.rst).
 
 ## Status
 
-Both levels are routed to GDS and both are SIGNOFF PASS in one `make
-signoff` at commit 47183d4 (tile-11, core-15e): `signoff run
-signoff/dmma_tile.toml --record` with 27 checks and `signoff run
-signoff/dmma_core.toml --record` with 29, both die-area goals
-included. Of the project's own checks in the same run, all 21 pass, and
-signoff/pending is empty. The checkout had no local changes, and every
-flow stage was up to date by the content of its inputs: the tile's
-databases are those of tile-11, and the core was rebuilt from its
-floorplan on this flow just before (runs/core-15.rst). The release run of
-both levels on the same layouts, the two `signoff run --release` commands
-of `make release` (started by hand, with the checkout differing from
-47183d4 only in records and documents), gave SIGNOFF PASS on both levels: the tile with 28 checks and the core with 30, their `record` checks within 2% of the figures of the `make signoff` run (build/signoff/release_dmma_tile and release_dmma_core; last lines in runs/excerpts/release-1.0.txt). Nothing is open. RTL freeze is declared from commit e3c6770 (doc/plan.rst, section
-Implementation status): an RTL change from then on names its reason, a
-report, a review finding or a failing test, in its commit message. No RTL
-changed since.
+Release 1.1 adds clock gating for power. A gate at the core's clock root
+stops the top's registers, the eight tiles and the ten SRAMs while the core
+is idle, each SRAM has a gate of its own that passes only the edges at
+which it is accessed, and the tile has a clock tree of its own design and
+threshold voltages chosen by slack (doc/plan.rst, Clock gating;
+runs/power-02.rst, runs/tile-12.rst, runs/core-16.rst).
+
+@STATUS@
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 256 cycles a step at most | 256 (`FIGURE step_cycles`, sign-off goal) | tile-11, core-15e | 47183d4 |
-| results against the model | bit-exact | every bench run passes on both levels (bench, 14 and 15 items), 5,496 tile unit checks, 91 model tests | tile-11, core-15e | 47183d4 |
-| gate-level runs | pass on the synthesized and final netlists | tile passes (22 of 22); core passes (22 of 22) | tile-11, core-15e | 47183d4 |
-| coverage, all runs | 90% of lines and branches | tile 100% / 95.3%, core 100% / 98.5% | tile-11, core-15e | 47183d4 |
-| mutants, all modules / control | 85% / 70% | tile 30 of 30 / 17 of 20, core 29 of 30 / 18 of 20 | tile-11, core-15e | 47183d4 |
-| tile size | 26,000 cells planned | 34,688 synthesized, 33,291 final without fill and taps | tile-11 | 47183d4 |
-| core size | 14,000 cells planned | 11,539 synthesized, 18,283 final with the trees and hold buffers, without fill and taps | core-15e | 47183d4 |
-| setup slack at SS | not negative | tile +68.0 ps; core +91.2 ps with the tile views, +68.0 ps flat | tile-11, core-15e | 47183d4 |
-| hold slack | not negative | tile +6.0 ps at FF, +14.4 ps at TT, +27.6 ps at SS; core +3.6 ps at FF, +13.8 ps at TT, +24.5 ps at SS; flat +3.6 ps at FF in `func` and `shift` | tile-11, core-15e | 47183d4 |
-| tile insertion and skew | 350 ps (plan 300), 80 ps (plan 60) at SS | 302.2 ps, 46.0 ps (36.2 ps at TT, 31.6 ps at FF) | tile-11 | 47183d4 |
-| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 576.2 ps, 67.3 ps at SS (59.7 ps at TT, 62.9 ps at FF); tile clock pins within 7.3 ps at SS | core-15e | 47183d4 |
-| clock slew | 60 ps at TT (sign-off) | tile 24.5 ps, core 46.3 ps at TT (sign-off); the project's check reports 55.8 ps at SS in the core | tile-11, core-15e | 47183d4 |
-| tile utilization and aspect | 58%, 3:1 | 56.6% placed, 58.8% final, 51.408 x 155.250 um | tile-11 | 47183d4 |
-| channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | core-15e | 47183d4 |
-| west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF; the check fails on copies with one east pin moved by one track or to M5 (tests/cases/pin_pairing_faults.sh, in `make signoff`) | tile-11 | 47183d4 |
-| SLVT share | 35% per block at most | tile 3.0%, core 0.5% of cells | tile-11, core-15e | 47183d4 |
-| idle standard-cell power | 15% of full load at most | core with its eight tiles 6.5% at SS (4.2% at TT), the top's own cells 40.2% at SS; tile alone 2.2% at TT, on the final netlists | core-15e | 47183d4 |
-| static IR drop | tile 1%, core 2% | tile 0.12% (VDD), 0.16% (VSS); core 1.62% (VDD, at a clock buffer), 1.54% (VSS) | tile-11, core-15e | 47183d4 |
-| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-11, core-15e | 47183d4 |
-| power on the workload | reported | tile 8.475 mW, core 155.8 mW at TT (150.8 mW of it in the macros: tiles and SRAMs) | tile-11, core-15e | 47183d4 |
-| Liberty views against flat timing | within 10 ps | every port in `func` and `shift` at SS, TT and FF: tile within 1.8 ps (SS), 1.4 ps (TT), 1.1 ps (FF); core within 0.05 ps, its views written from flat timing (runs/views-02.rst) | tile-11, core-15e | 47183d4 |
-| scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 608 or 609 and 1 x 113; 4 and 40 chains pass the shift simulation on the final netlists | tile-11, core-15e | 47183d4 |
-| four-state reset | no X after reset | passes (5 of 5) | core-15e | 47183d4 |
+@TABLE@
 
 Figures come from the runs named; their records are in runs/, with the table
 of all runs in runs/runs.csv and the sign-off figures in runs/signoff.csv.
@@ -99,6 +70,7 @@ The test command, which CI runs through .ci/run:
     make ci
 
 It runs the model tests, the tile unit test, the four-state reset check,
+the gating testbench on the RTL (tests/gating/run.sh),
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 tile flow through global placement with its constraint, supply and macro
 checks and the floorplan check, and `signoff run --early` on both levels.
@@ -149,8 +121,12 @@ tile copy's SPEF in `func` and `shift` at SS and FF (flow/sta/flat.tcl),
 the Liberty views against flat timing at every port within 10 ps in `func`
 and `shift` at SS, TT and FF (flow/sta/views_vs_flat.sh, after
 tests/views/early_arc.tcl), the scan shift simulation, the four-state
-reset simulation and the idle power share of each level. It exits with an
-error while any of them fails; signoff/pending lists what is open.
+reset simulation, the gating testbench on the final netlists and its fault
+patches on the RTL (tests/gating), and the idle power of each level: the
+share of full load within 15%, and for the core with its eight tiles at
+most 4.4 mW of standard-cell power at SS (flow/power/idle_power_core.sh).
+It exits with an error while any of them fails; signoff/pending lists what
+is open.
 
     make release
 
@@ -184,50 +160,51 @@ does a register clock pin without a clock.
 
 - The core's clock trees are built by bisection in the flow script, with
   padding to a common arrival on placement parasitics, not as the planned
-  trunk. The delay that all groups below a tree node need sits ahead of
-  that node, and the ECO stage takes whole stages out of chains whose
-  registers come late on the extracted wires. The result is sensitive to
-  placement: on the same flow, core-15b read 627.8 ps of insertion at SS
-  where the tree reached the north-east gather gates by a detour, fixed in
-  core-15c by placing tree nodes towards their parent; core-15e reads
-  576.2 ps against 595 and the plan's 520, since the core's registers are
-  padded to meet the tiles' registers, 204 to 262 ps behind their clock
-  pins (runs/core-15.rst).
-- Hold repair puts 2,538 buffers into the core at the clock stage, 794 at
-  the route stage and 714 in the ECO stage, 4,046 in all, against 3,622 on
-  core-14b (runs/core-15.rst); which paths the additional ones serve was
-  not analysed. Flat hold at FF is 3.6 ps. The tile holds 437 hold cells
-  (3,767 on tile-10).
-- The clock distribution above the gates never stops, so the top's own
-  standard cells draw 40.2% of their full load in idle at SS. In the
-  core's idle replay the tiles play back their RTL outputs, and each tile
-  netlist runs on its own with its recorded ports. The bench keeps
-  changing the command, load and AHB-Lite data in idle (runs/power-01.rst).
-- The tile's views are measured with ideal transitions at its inputs and
-  clock. The sign-off command times the core with them as given, where
-  the tile pins see up to 67.3 ps at SS (core-13b): a core view written over
-  them differed from flat timing by up to 14.3 ps on the setup of
-  `scan_in[1]` (runs/views-01.rst). The core's own views come from flat timing and the
-  project's flat timing covers both levels' netlists, but the sign-off
-  command's core timing through the tiles carries that error.
+  trunk. The result is sensitive to placement: builds of one flow read 576
+  to 628 ps of insertion at SS on release 1.0, and @CORE@ reads @INS@ ps
+  against 595 and the plan's 520. The core gate at the root adds about
+  8.5 ps from the port to its input and replaces the root buffer
+  (runs/core-16.rst). The tile's insertion is 271.3 ps against the plan's
+  300 ps and the 250 ps aimed at for the core.
+- The tile's own tree has 120.8 ps of slew at the input of a tap buffer
+  next to its root (tile-11: 56.6 ps anywhere in the tree). No limit
+  applies there: the specification's clock slew limit is judged at the
+  register clock pins, where the tile reads 39.1 ps at TT.
+- The tile leaves its setup slack at +38.3 ps at SS after the threshold
+  voltage swap (tile-11: +68.0 ps), so flat timing of the core has less
+  room above it.
+- The core's view of the tile is pessimistic by up to 92.4 ps at SS on the
+  setup of `u_tile_0`'s `dr_in_valid`, `dr_in_open` and `dr_in_tag` pins,
+  since the core ties that tile's `dr_in_data` low and flat timing drops
+  the paths behind them. views_vs_flat fails there, and signoff/pending
+  lists it; every other port and tile pin is within 10 ps.
 - The tile's views come from OpenROAD's timing of its database, whose
-  clock-to-output figures are up to 1.8 ps under OpenSTA's flat timing of
-  the same netlist and SPEF (`dr_out_valid` at SS, runs/views-02.rst).
+  clock-to-output figures are up to 2.5 ps under OpenSTA's flat timing of
+  the same netlist and SPEF (`a_out_data[61]` at SS).
 - In the views' `shift` sessions `scan_en` is free and reaches only the
   clock gates' test enables. Its setup and hold arcs there carry no
   derate, since the path search finds no path from it.
-- The core's views take a flat session of about 4 GB and 2 to 4 minutes
-  per corner and mode, three corners side by side.
-- The core's static drop is 1.62% against 2% (core-15e).
-- Leaf clock nets route on the signal layers: the global router applies
-  the M4 to M7 clock range only to clock nets that drive no register.
-- Mutants that no test catches: the core's compute queue counter bit 2
-  (the count never passes 3), the drain's group start, which only delays
-  result beats, the early C read's condition, and in the tile a B queue
-  entry written without a push and two C register writes that rewrite the
-  value already held. Two branches of the L4 exponent select (carry with a
-  high or exact sum) are not reached.
+- The idle replay charges a stopped tile clock through a clock whose
+  period is stretched by the ratio of cycles to edges in the window, since
+  OpenSTA takes a clock network's activity from the SDC clock and not from
+  the dump. The SRAM figures rest on the typical-only SRAM view and are
+  estimates, and so is the SRAM clock gates' saving.
+- The gating testbench runs in Verilator with random initial state in
+  place of X. With the hold of eight edges, four was the shortest that
+  passed its drain case, so the margin is four edges. Removing the drain
+  busy term alone from the enable is not caught, since the compute and
+  gather terms cover the same cycles.
+- Mutants that no test of the sign-off bench catches: the core's compute
+  queue counter bit 2 (the count never passes 3), the early C read's
+  condition, and the core gate's hold counter stuck at 1 in its top bit,
+  which only keeps the gate open (the gating testbench catches the last,
+  fault patch `hold_stuck`). In the tile, a B queue entry written without
+  a push and two C register writes that rewrite the value already held
+  survive.
+- `make handoff` was not run from an empty build folder on this release;
+  `make signoff` ran on a checkout whose stages were up to date by the
+  content of their inputs.
 - The tile is about a third over its planned cell count, most of it in the
   delay-mapped multiplier.
-- The tile's detailed route takes about 31 minutes at 8 threads with M2
-  and M3 carrying most of the wire and M6 almost unused (runs/tile-11.rst).
+- Leaf clock nets route on the signal layers: the global router applies
+  the M4 to M7 clock range only to clock nets that drive no register.
