@@ -9,9 +9,9 @@ specification. This manual describes the views that the chip-level team
 receives, how they were made, and what the core expects from its
 surroundings.
 
-Unless a figure names another run, the figures below are of run core-15e
-for the core and run tile-11 for the tile, both judged in one ``make
-signoff`` at commit 47183d4, whose records are in runs/.
+Unless a figure names another run, the figures below are of run core-16d
+for the core and run tile-12 for the tile, both judged in one ``make
+signoff`` at commit 1459bbf, whose records are in runs/.
 
 Views
 -----
@@ -164,9 +164,9 @@ every output delay.
 .. note::
 
    Mean clock arrival at the port registers of the final databases of
-   tile-11 and core-15e, by flow/sta/mean_arrival.tcl, which calls the
+   tile-12 and core-16d, by flow/sta/mean_arrival.tcl, which calls the
    same ``mean_clock_arrival`` as the SDC files
-   (runs/excerpts/core-15_mean_arrival.txt).
+   (runs/excerpts/core-16_mean_arrival.txt).
 
 .. list-table::
    :header-rows: 1
@@ -178,19 +178,19 @@ every output delay.
      - FF
    * - ``dmma_core``
      - ``clk``
-     - 538.8 ps
-     - 398.3 ps
-     - 317.5 ps
+     - 546.4 ps
+     - 401.9 ps
+     - 319.1 ps
    * - ``dmma_core``
      - ``hclk``
-     - 125.0 ps
-     - 89.5 ps
-     - 69.8 ps
+     - 127.0 ps
+     - 90.9 ps
+     - 70.8 ps
    * - ``dmma_tile``
      - ``clk``
-     - 272.5 ps
-     - 198.5 ps
-     - 157.3 ps
+     - 243.9 ps
+     - 186.4 ps
+     - 153.9 ps
 
 Clocks at the pins
 ------------------
@@ -203,9 +203,9 @@ are built from the clock pins and are complete. No clock leaves the core.
 .. note::
 
    Insertion delay and skew from the clock pins, without OCV derates, from
-   flow/checks/clock_tree.tcl in the ``make signoff`` of tile-11 and
-   core-15e (runs/excerpts/core-15_clock_tree.txt and
-   runs/excerpts/tile-11_clock_tree.txt).
+   flow/checks/clock_tree.tcl in the ``make signoff`` of tile-12 and
+   core-16d (runs/excerpts/core-16_clock_tree.txt and
+   runs/excerpts/tile-12_clock_tree.txt).
 
 .. list-table::
    :header-rows: 1
@@ -219,50 +219,51 @@ are built from the clock pins and are complete. No clock leaves the core.
    * - ``dmma_core``
      - ``clk``
      - SS
-     - 508.9 ps
-     - 576.2 ps
-     - 67.3 ps
+     - 507.5 ps
+     - 583.4 ps
+     - 75.9 ps
    * - ``dmma_core``
      - ``clk``
      - TT
-     - 372.0 ps
-     - 431.8 ps
-     - 59.7 ps
+     - 383.6 ps
+     - 443.1 ps
+     - 59.4 ps
    * - ``dmma_core``
      - ``clk``
      - FF
-     - 288.4 ps
-     - 351.3 ps
-     - 62.9 ps
+     - 308.7 ps
+     - 365.0 ps
+     - 56.2 ps
    * - ``dmma_core``
      - ``hclk``
      - SS
-     - 120.4 ps
-     - 133.4 ps
-     - 13.0 ps
+     - 122.2 ps
+     - 136.0 ps
+     - 13.8 ps
    * - ``dmma_tile``
      - ``clk``
      - SS
-     - 256.2 ps
-     - 302.2 ps
-     - 46.0 ps
+     - 221.9 ps
+     - 271.3 ps
+     - 49.4 ps
    * - ``dmma_tile``
      - ``clk``
      - TT
-     - 185.7 ps
-     - 222.0 ps
-     - 36.2 ps
+     - 170.0 ps
+     - 210.2 ps
+     - 40.2 ps
    * - ``dmma_tile``
      - ``clk``
      - FF
-     - 146.3 ps
-     - 177.9 ps
-     - 31.6 ps
+     - 138.9 ps
+     - 176.0 ps
+     - 37.1 ps
 
 The core's figures include the tiles' registers, reached through the tile
-clock pins at 304.5 to 311.8 ps at SS. The tile's own figures are measured
-from its ``clk`` port with the BUFx4 driver of its SDC. Its SS view gives
-204.4 to 261.9 ps as the internal latency from the pin.
+clock pins at 317.8 to 331.5 ps at SS, behind the core clock gate at the
+clock root. The tile's own figures are measured from its ``clk`` port with
+the BUFx4 driver of its SDC. Its SS view gives 189.7 to 248.9 ps as the
+internal latency from the pin.
 
 The worst clock transition is 46.3 ps at TT in the core (sign-off ``clocks``
 check, limit 60 ps) and 55.8 ps at SS, at a register of ``u_spine_3``. In
