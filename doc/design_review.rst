@@ -77,7 +77,7 @@ failing case and the fix now in the plan, or in the interface specification wher
      - At power-up the sequencer is idle, so a tile clock gated on "no step in flight" never opens. The tiles' synchronous reset is never clocked, ``res_valid`` comes out unknown, and after ``rst_n`` alone the next MMA without init continues from old accumulators instead of +0.
      - high
      - The reset synchronizer and ``reset_n`` stay on the free-running clock. The core gate is open while the synchronized reset is asserted and for eight edges after, and each SRAM gate for the reset and two edges after. Raw ``rst_n`` drives no enable.
-     - four-state reset check (tests/xcheck), bench runs test=reset_core, reset_ahb and reset_min, gating testbench case r13_resets on the RTL and the final netlists, fault patch reset_term
+     - four-state reset check (tests/xcheck), bench runs test=reset_core, reset_ahb and reset_min, gating testbench case r13_resets on the RTL and the final netlists, fault patches reset_term and sram_reset_window
    * - R14, the hclk crossings stop while the top's root is gated
      - The host clears CTRL.ENABLE, the core idles behind its gates, then ``hresetn`` pulses. With the CTRL synchronizer behind the gate, ENABLE stays 0 in ``clk``, ``cmd_ready`` stays low and no command can wake the core, and a status snapshot taken as busy falls keeps BUSY set.
      - high
@@ -86,8 +86,8 @@ failing case and the fix now in the plan, or in the interface specification wher
    * - R15, the drain outlives the step
      - The last MMA drains with ``res_ready`` low. Beats 0 to 3 leave, tiles 4 to 7 hold their results, and a gate on "no step in flight" closes, so beats 4 to 7 never arrive.
      - high
-     - The enable includes the drain, gather and row busy terms and a hold of eight edges after the last of them, which covers the drain slots still crossing the tile pass registers.
-     - gating testbench case r15_drain on the RTL and the final netlists, fault patches result_term and a hold of four edges
+     - The enable includes the drain, gather and row busy terms and a hold of eight edges after the last of them, which covers the drain slots still crossing the tile pass registers. The gate closes once the core is idle (fault patches hold_stuck and hold_term_open).
+     - gating testbench case r15_drain on the RTL and the final netlists, fault patches result_term and hold_edges_3 (a hold of three edges loses the last beat; four passes)
    * - R16, the tile-branch gate earns nothing as measured
      - The idle replay clocked each tile netlist freely and sign-off counts each tile at its own run's power, so a gate on the tile branch saved nothing measured while its ICGx4 cost 38 to 54 ps of insertion at SS against 19 ps of room.
      - medium

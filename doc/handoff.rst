@@ -76,8 +76,8 @@ reads the text views of each level back in OpenROAD
 against the kit and the tile's views, and the SPEF. The netlist with power
 pins and the SDC files are not read back.
 
-``make handoff RUN=core-15e`` was run on the build of runs tile-11 and
-core-15e at commit 3b430f8 without local changes (the manifest says
+``make handoff RUN=core-16d`` was run on the build of runs tile-12 and
+core-16d at commit b2ecd3c without local changes (the manifest says
 ``clean``), where no flow stage was out of date, and its read-back passed;
 it did not rebuild the levels from an empty build folder.
 
@@ -282,9 +282,9 @@ The integrator must provide:
   budgets that allow for the difference;
 * for a design that places ``dmma_tile`` itself, clock pins of neighbouring
   tiles within the skew that the A and drain pass paths allow. In the core
-  they are within 7.3 ps at SS, and flat timing leaves at least 190.1 ps
-  of setup at SS and 8.5 ps of hold at FF on the paths into and out of
-  the tiles (runs/excerpts/core-15_flat.txt).
+  they are within 13.7 ps at SS, and flat timing leaves at least 189.0 ps
+  of setup at SS and 11.0 ps of hold at FF on the paths into and out of
+  the tiles (runs/excerpts/core-16_flat.txt).
 
 Resets
 ------
@@ -356,9 +356,9 @@ or test protocol file. The chain order is that of the final netlist.
 
 The shift simulation (flow/scan/shift_sim.sh) passes every chain on the
 final netlists, 4 in the tile and 40 in the core, in the ``make signoff``
-of tile-11 and core-15e. The floorplan check (``make check_floorplan``
+of tile-12 and core-16d. The floorplan check (``make check_floorplan``
 with ``PLACED_DB`` set to the final database) holds on the final databases
-of tile-11 and core-15e: the chains, pin sides, pin pairs, macro
+of tile-12 and core-16d: the chains, pin sides, pin pairs, macro
 orientations and the tile row are as planned.
 
 Power
@@ -453,11 +453,14 @@ on the routed database 5_route.odb as follows.
    more times.
 #. Save 5_eco.odb, from which ``make final`` builds the final views.
 
-On core-15e the stage took out 8 delay stages, added hold buffers and
-routed 1,237 nets again in its first round. The extraction then read hold
-at FF 7.2 ps short, and a second round repaired it; the third extraction
-read +2.7 ps. The stage added 714 hold buffers in all, and no router
-violation remained.
+The constraints are read again after each extraction, so that the port
+budgets count from the mean clock arrival on the extracted wires, as in
+sign-off. On core-16d the stage took out 5 delay stages and added 145 hold
+buffers in its first round; the router then stopped on a pin without
+access (DRT-1231), and every signal wire was removed and routed again. The
+extraction then read hold at FF +1.5 ps, a second round added 16 hold
+buffers, and the third extraction read +4.5 ps. No router violation
+remained.
 
 The tile has no ECO stage. The repository holds no ECO beyond this stage.
 A later change would follow the same pattern: the RTL and scripts of the
