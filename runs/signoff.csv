@@ -4,19 +4,19 @@ dmma_core,bench_idle_start_ns,5986
 dmma_core,bench_load_end_ns,4790
 dmma_core,bench_load_start_ns,2231
 dmma_core,bench_step_cycles,256
-dmma_core,cell_area_um2,2749.41
+dmma_core,cell_area_um2,2760.05
 dmma_core,core_area_um2,109055
 dmma_core,die_area_um2,112243
 dmma_core,excepted_endpoints,306
 dmma_core,exceptions,12
-dmma_core,hold_slack_ns,-0.008921
+dmma_core,hold_slack_ns,0.006674
 dmma_core,max_delays_ns,1.25
 dmma_core,period_ns,1.25
-dmma_core,power_mw,134.38
-dmma_core,setup_slack_ns,0.148163
+dmma_core,power_mw,134.403
+dmma_core,setup_slack_ns,0.121021
 dmma_core,synth_cells,11622
 dmma_core,timed_endpoints,23132
-dmma_core,wire_length_um,313917
+dmma_core,wire_length_um,314049
 dmma_tile,bench_idle_end_ns,8385
 dmma_tile,bench_idle_start_ns,5986
 dmma_tile,bench_load_end_ns,4790
