@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 recovers power in the clock distributions of both levels and
 in the SRAM clocks. Its figures are those of run tile-12 for the tile and
-run @CORE@ for the core, judged in one ``make signoff`` at commit @COMMIT@.
+run core-16d for the core, judged in one ``make signoff`` at commit 1459bbf.
 @VERDICT@
 
 Changes from 1.0
@@ -22,17 +22,17 @@ Changes from 1.0
        command, load, step, drain or result beat is pending, through reset
        and for eight edges after (doc/plan.rst, Clock gating)
      - idle standard-cell power of the core with its tiles at SS from
-       6.137 to @IDLE_SS@ mW; the tiles and the top's gated tree draw no
+       6.137 to 1.938 mW; the tiles and the top's gated tree draw no
        dynamic power in idle
    * - a gate in each ``dmma_sram``, open only at an access and through reset
-     - SRAM power on the workload at TT from about 83.0 to @SRAM@ mW
+     - SRAM power on the workload at TT from about 83.0 to 68.73 mW
        (estimate, typical-only SRAM view)
    * - the tile's clock tree built by its flow: 160 buffers, no dummy loads
        (runs/tile-12.rst)
      - tile clock power on the workload at TT from 1.39 to 0.673 mW
    * - threshold voltage by slack after the tile's routing
-     - tile leakage at SS in idle from 0.270 to about 0.107 mW a tile; no
-       SLVT cell left in the tile
+     - tile leakage at SS in idle from 0.269 to 0.108 mW a tile
+       (runs/power-03.rst); no SLVT cell left in the tile
    * - the tile's views as tables over clock and data transition and
        output load (runs/views-03.rst)
      - the core is timed through the tile at the transitions it presents;
@@ -50,7 +50,7 @@ figure; each tile counts at its own run's figure):
 
    * - part (mW)
      - 1.0 (tile-11, core-15e, 47183d4)
-     - 1.1 (tile-12, @CORE@, @COMMIT@)
+     - 1.1 (tile-12, core-16d, 1459bbf)
    * - tile: clock / sequential / combinational / leakage
      - 1.39 / 1.68 / 5.41 / 0.02
      - 0.673 / 1.609 / 5.336 / 0.007
@@ -62,18 +62,47 @@ figure; each tile counts at its own run's figure):
      - 60.94
    * - core: ten SRAMs (estimate)
      - 82.98
-     - @SRAM@
+     - 68.73
    * - core: top's clock / sequential / combinational
      - 2.047 / 1.320 / 1.670
-     - @TOPPARTS@
+     - 1.783 / 1.309 / 1.635
    * - core total (goal 148.0)
      - 155.82
-     - @POWER@
+     - 134.40
 
 Idle and full load of the core's standard cells with its eight tiles
 (flow/power/idle_power_core.sh; SRAMs excluded):
 
-@IDLETABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - standard cells (mW)
+     - 1.0 full load
+     - 1.0 idle
+     - 1.1 full load
+     - 1.1 idle
+   * - SS, top
+     - 5.643
+     - 2.268
+     - 5.840
+     - 1.077
+   * - SS, eight tiles
+     - 89.121
+     - 3.869
+     - 79.186
+     - 0.861
+   * - SS, all (idle goal 4.4)
+     - 94.764
+     - 6.137
+     - 85.025
+     - 1.938
+   * - TT, all
+     - 116.527
+     - 4.947
+     - 106.778
+     - 1.168
+
+runs/power-03.rst splits these figures by part.
 
 Release 1.0
 -----------

@@ -90,9 +90,11 @@ def flat():
 
 def views_vs_flat(level):
     lines = []
-    paths = sorted(glob.glob("build/own_checks/views_vs_flat/%s_*_*.rpt" % level))
-    if len(paths) != 6:
-        raise Missing("%d views_vs_flat reports of %s, not 6" % (len(paths), level))
+    paths = sorted(glob.glob("build/own_checks/views_vs_flat/%s_[fs]*_*.rpt" % level))
+    if level == "dmma_core":
+        paths += sorted(glob.glob("build/own_checks/views_vs_flat/dmma_tile_in_core_*_*.rpt"))
+    if len(paths) != (12 if level == "dmma_core" else 6):
+        raise Missing("%d views_vs_flat reports of %s" % (len(paths), level))
     for path in paths:
         text = read(path).splitlines()
         if not text or not text[0].startswith("views_vs_flat "):

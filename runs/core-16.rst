@@ -9,7 +9,7 @@ gating) and the tile of tile-12 (runs/tile-12.rst). The gate's place in the
 tree is set in flow/dmma_core/clock.tcl: an ICGx8DC at the ``clk`` port in
 place of the register tree's root buffer, which it drives directly, with the
 tile branch on its output and the free-running registers of ``clk`` on a
-tree of their own, padded to the gated registers' arrival. It took three
+tree of their own, padded to the gated registers' arrival. It took four
 builds.
 
 Builds
@@ -33,7 +33,13 @@ Builds
    * - core-16c (8854dcc)
      - as core-16b with SRAM gates open through reset, tile-12, ECO fallback
      - final: setup +134.0 ps at SS, hold +3.9 ps at FF, insertion 583.6 ps
-       and skew 76.2 ps at SS
+       and skew 76.2 ps at SS; sign-off failed on hold at FF, -8.9 ps on
+       ``ld_data``
+   * - core-16d (12180a3, judged at 1459bbf)
+     - as core-16c, the ECO stage reading the constraints again after each
+       extraction
+     - SIGNOFF PASS with 29 checks, setup +121.0 ps at SS, hold +6.7 ps at
+       FF, insertion 583.4 ps and skew 75.9 ps at SS
 
 core-16a: an enable from the whole die at the root
 --------------------------------------------------
@@ -118,11 +124,66 @@ flow/sta/hold_buffers.tcl), of which 247 feed SRAM inputs.
      - 4,046
      - 3,646
 
+core-16d: port budgets on the extracted wires
+---------------------------------------------
+
+The sign-off command failed core-16c on hold at FF alone:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.008921 ns (at least 0), ld_data[148] to u_load.input_data[148]$_DFF_P_/D; 41 of 11228 endpoints miss, by 0.08158 ns in all
+
+The constraints set the port delays against the mean clock arrival at the
+registers, taken when they are read. The ECO stage read them with the
+database, before the extracted wires, and repaired hold against budgets
+from that estimate; read after the SPEF, the same session gave -8.92 ps
+(against +0.65 ps) on the final layout, as sign-off did. The ECO stage now
+reads the constraints again after every ``read_spef``. On core-16d it took
+out the same five delay stages and added 145 hold buffers in its first
+round, the router stopped on a pin without access (DRT-1231) and routed
+every signal net again, and two more rounds left hold at FF at +4.5 ps.
+``make signoff`` at 1459bbf then gave SIGNOFF PASS on both levels (tile-12
+with 27 checks, core-16d with 29, runs/excerpts/core-16_signoff.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - core-15e
+     - core-16d
+   * - setup at SS, with tile views / flat
+     - +91.2 / +68.0 ps
+     - +121.0 / +38.3 ps
+   * - hold at FF / TT / SS
+     - +3.6 / +13.8 / +24.5 ps
+     - +6.7 / +15.1 / +21.0 ps
+   * - insertion, skew at SS
+     - 576.2, 67.3 ps
+     - 583.4, 75.9 ps
+   * - hold buffers
+     - 4,046
+     - 3,786
+   * - power on the workload at TT
+     - 155.8 mW
+     - 134.4 mW
+   * - idle standard-cell power at SS
+     - 6.137 mW
+     - 1.938 mW (runs/power-03.rst)
+   * - static IR drop
+     - 1.62%
+     - 1.30%
+
+Of the project's own checks in the same run, 22 of 23 pass. views_vs_flat
+fails on the setup of ``u_tile_0``'s ``dr_in_valid``, ``dr_in_open`` and
+``dr_in_tag`` pins, where the tile's view is pessimistic by up to 92.4 ps at
+SS, because the core ties that tile's ``dr_in_data`` low
+(runs/excerpts/core-16_views_vs_flat.txt, signoff/pending).
+
 Clock path stage by stage
 -------------------------
 
 flow/sta/clock_stages.tcl gives each stage's arrival at SS without derates
-on the final layouts (``SINKS='u_tile_0/clk ...'``). The tile branch, to
+on the final layouts of core-15e and core-16c (``SINKS='u_tile_0/clk ...'``). The tile branch, to
 ``u_tile_0/clk``:
 
 .. list-table::

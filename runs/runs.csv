@@ -36,7 +36,8 @@ core-15b,dmma_core,final,76.4,0.0,3.2,0,not judged,,"58d076d, latency without de
 core-15c,dmma_core,final,133.3,0.0,4.4,0,not judged,,"1cbd370: tree nodes towards their parent; final-stage figures; clock tree check 642.1 ps, 134.9 ps at SS: the tile branch unbalanced (tile pins 302.8 to 380.2 ps)"
 core-15d,dmma_core,route,,,,,,,"00888dd: tile branch at its children's mean again; stopped in routing when the sign-off sdc check failed on the tile cells' derate of 1.0"
 core-15e,dmma_core,final,91.2,0.0,3.6,0,0,2754.6,"47183d4 (make signoff, tile-11): SIGNOFF PASS (29), tile PASS (27), 21 of 21 own checks pass, pending empty; insertion 576.2 ps, skew 67.3 ps at SS; 4,046 hold buffers; flat setup +68.0 ps SS, hold +3.6 ps FF; views_vs_flat under 0.05 ps; idle 6.5% at SS"
-tile-12,dmma_tile,final,38.3,0.0,7.6,0,not judged,4340.1,"9e1c9f9: power 7.67 mW at TT (signoff --only power,timing: 9 of 9 pass); tree built by the flow: 160 buffers, insertion 221.9-271.3 ps at SS, skew 49.4 ps; 320 hold cells; SLVT to LVT to RVT by slack at the route stage (LVT 4.4%, SLVT 0%); 57.57% final; layout and logic groups not run"
+tile-12,dmma_tile,final,38.3,0.0,7.6,0,not judged,4340.1,"9e1c9f9: power 7.67 mW at TT (signoff --only power,timing: 9 of 9 pass); tree built by the flow: 160 buffers, insertion 221.9-271.3 ps at SS, skew 49.4 ps; 320 hold cells; SLVT to LVT to RVT by slack at the route stage (LVT 4.4%, SLVT 0%); 57.57% final; layout and logic groups not run; make signoff at 1459bbf: SIGNOFF PASS (27), power 7.618 mW at TT, setup +38.3 ps SS, hold +7.6 ps FF"
 core-16a,dmma_core,cts,-595.9,-595.9,1.5,,,,"c907336: core clock gate at the root with an enable combinational from every unit's busy registers (tile-11); stopped: the enable arrived 1720.2 ps against 1124.3 at SS"
 core-16b,dmma_core,route,,,,,,,"4e7e7c7: enable registered beside the gate (tile-11); routed with insertion 579.7 ps and skew 98.4 ps at SS; ECO stopped on hold at FF held at 1.9 ps (FLW-0991)"
-core-16c,dmma_core,final,134.0,0.0,3.9,0,,,"8854dcc: core gate and SRAM gates, tile-12, ECO hold fallback; insertion 583.6 ps, skew 76.2 ps at SS; 3,646 hold buffers; sign-off results in runs/core-16.rst"
+core-16c,dmma_core,final,134.0,0.0,3.9,0,0,,"8854dcc: core gate and SRAM gates, tile-12, ECO hold fallback; insertion 583.6 ps, skew 76.2 ps at SS; 3,646 hold buffers; make signoff: SIGNOFF FAIL on hold at FF, -8.9 ps on ld_data (port budgets read before the extracted wires in the ECO); power 134.4 mW"
+core-16d,dmma_core,final,121.0,0.0,6.7,0,0,2760.1,"1459bbf (make signoff, tile-12): SIGNOFF PASS (29), tile PASS (27), 22 of 23 own checks pass (views_vs_flat fails on five u_tile_0 pins, pending); power 134.4 mW at TT; idle 1.938 mW at SS; insertion 583.4 ps, skew 75.9 ps at SS; 3,786 hold buffers; flat setup +38.3 ps SS, hold +6.7 ps FF"
