@@ -105,15 +105,20 @@ Results
 Every bench run named above passes on the RTL (``signoff run --only
 bench`` on both levels), the model test suite passes (91 tests), and the
 tile unit test passes with its assertions enabled (5,496 results, none of
-the five assertions fired). R7 now rests on the routed tile: sign-off reads
-+68.0 ps of setup at SS (tile-11), and flat timing of both levels +68.0 ps
-at SS (core-15e, runs/core-15.rst). R9 is recorded in runs/tile-05.rst
-(``BQ_DEPTH`` 4). R10 was measured on a trial tree (runs/tile-07.rst, 2.2%)
-and again on the final tile netlist, 2.0% of full load (runs/core-09.rst), so
-no per-tile gate is added. The core with its eight tiles draws 6.5% of
-full load in idle at SS (core-15e, method in runs/power-01.rst). Its top's
-own standard cells draw 40.2%, most of it in the clock distribution above the gates. The tile assertions are immediate assertions,
-which Verilator evaluates in the bench runs too, and none fired there. They
-fired in the core's gate-level runs from a random start, before reset had
-reached the tiles (runs/core-08.rst); the bench now holds assertions until
-the power-up reset, and those runs pass (runs/core-10.rst, runs/core-12.rst).
+the five assertions fired). The gating testbench (tests/gating) passes its
+four cases r13_resets, r14_crossings, r15_drain and mixed on the RTL in CI
+and on the final netlists in ``make signoff`` at 1459bbf, and fails on each
+of its seven fault patches there. R7 rests on the routed tile: sign-off
+reads +38.3 ps of setup at SS (tile-12), and flat timing of both levels
++38.3 ps at SS (core-16d, runs/core-16.rst). R9 is recorded in
+runs/tile-05.rst (``BQ_DEPTH`` 4). R10 was measured on a trial tree
+(runs/tile-07.rst, 2.2%) and again on the final tile netlist, 2.0% of full
+load (runs/core-09.rst), so no per-tile gate is added; with the core gate
+of release 1.1 the tiles draw no dynamic power in idle. The core with its
+eight tiles draws 1.938 mW of standard-cell power in idle at SS, 2.3% of
+full load (core-16d, runs/power-03.rst). The tile assertions are immediate
+assertions, which Verilator evaluates in the bench runs too, and none fired
+there. They fired in the core's gate-level runs from a random start, before
+reset had reached the tiles (runs/core-08.rst); the bench now holds
+assertions until the power-up reset, and those runs pass (runs/core-10.rst,
+runs/core-12.rst).

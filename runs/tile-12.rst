@@ -173,3 +173,18 @@ flow/check_floorplan.tcl were not run. The core was not rebuilt with this
 tile, so its flat timing, its clock tree and the core's idle power run were
 not checked. ``repair_timing -recover_power 100`` at the clock stage stopped
 on signal 11 and is not used.
+
+Sign-off in make signoff
+------------------------
+
+``make signoff`` at 1459bbf judged this layout with core-16d
+(runs/core-16.rst). The tile is SIGNOFF PASS with 27 checks, among them
+DRC, LVS, equivalence, gate-level simulation and IR drop (0.18%), with
+7.618 mW on the workload at TT (clock 0.673, sequential 1.609,
+combinational 5.336, leakage 0.007 mW). The project's own checks on it
+pass: the shift simulation of its four chains, pin pairing (139 of 139),
+utilization, the clock tree check, and its views against flat timing
+within 2.5 ps at every port, corner and mode. The floorplan check holds on
+the final database. In the core, flat timing reads +38.3 ps of setup at
+SS, the same as the tile alone, and +6.7 ps of hold at FF
+(runs/excerpts/tile-12_signoff.txt).
