@@ -265,12 +265,13 @@ clock root. The tile's own figures are measured from its ``clk`` port with
 the BUFx4 driver of its SDC. Its SS view gives 189.7 to 248.9 ps as the
 internal latency from the pin.
 
-The worst clock transition is 46.3 ps at TT in the core (sign-off ``clocks``
-check, limit 60 ps) and 55.8 ps at SS, at a register of ``u_spine_3``. In
-the tile it is 24.5 ps at TT at a register (sign-off); the project's check,
-which also reads the nets between clock buffers, reports 56.6 ps at TT and
-70.6 ps at SS at the root buffer's input, behind the BUFx4 driver of its
-SDC.
+The worst clock transition is 30.9 ps at TT in the core (sign-off ``clocks``
+check, limit 60 ps, at a register of ``u_spine_0``); the project's check,
+which also reads the nets between clock buffers, reports 61.7 ps at SS at
+a leaf buffer's input under a gate of ``u_load``. In the tile it is
+39.1 ps at TT at a register (sign-off); the project's check reports
+120.8 ps at SS and 119.4 ps at TT at the input of a tap buffer on the net
+of the tree's root.
 
 The integrator must provide:
 
@@ -374,27 +375,29 @@ left out.
 
    * - part
      - power at TT
-   * - core's own standard cells (clock 2.05, sequential 1.32,
-       combinational 1.67 mW)
-     - 5.0 mW
-   * - eight tiles, each at the 8.475 mW of the tile's run
-     - 67.8 mW
+   * - core's own standard cells (clock 1.78, sequential 1.31,
+       combinational 1.63 mW)
+     - 4.7 mW
+   * - eight tiles, each at the 7.618 mW of the tile's run
+     - 60.9 mW
    * - ten SRAMs, the rest of the macro power
-     - 83.0 mW
+     - 68.7 mW
    * - ``dmma_core`` in all
-     - 155.8 mW
+     - 134.4 mW
 
 The SRAM figure rests on the kit's abstract SRAM model and on the 6 mW per
-SRAM that signoff/dmma_core.limits.toml states, so it is an estimate.
+SRAM that signoff/dmma_core.limits.toml states, so it is an estimate. Each
+SRAM's clock pin sees an edge only when the bank is accessed.
 
-In idle, with the clocks running, all standard cells of the core and its
-eight tiles draw 6.5% of their full load at SS (6.137 of 94.764 mW) and
-4.2% at TT, against the specification's 15%
-(flow/power/idle_power_core.sh, the tile netlists replayed with their
-recorded ports). The core's own standard cells draw 40.2% at SS, most of
-it in the clock distribution above the gates (1.303 of 2.268 mW); the tile
-alone draws 2.2% at TT (flow/power/idle_power.sh). The idle figures leave
-out the SRAMs.
+In idle, with the clock running at the core's ``clk`` pin, the core gate
+stops the top's registers, the tiles and the SRAMs, and all standard cells
+of the core and its eight tiles draw 1.938 mW at SS, 2.3% of their full
+load (85.025 mW), and 1.168 mW at TT (flow/power/idle_power_core.sh, each
+tile netlist replayed with its recorded ports and clock edges;
+runs/power-03.rst). The idle figures leave out the SRAMs. A chip design
+that keeps ``clk`` running to an idle core therefore pays for the tree
+from the ``clk`` pin to the core gate and the free-running logic beside
+it, 0.280 mW of clock power at SS, and for leakage.
 
 The static IR drop is analysed at TT with 6 mW per SRAM, as
 signoff/dmma_core.limits.toml states. The core is fed at 100 points on its
@@ -410,14 +413,14 @@ is fed over its 29 supply pin shapes on M6.
      - sum
      - limit
    * - VDD
-     - 1.62%, at ``clkbuf_clk_0_1_0_1_0``
-     - 0.12%
-     - 1.74%
+     - 1.22%, at ``u_bank_a0.u_ram``
+     - 0.18%
+     - 1.40%
      - 3%
    * - VSS
-     - 1.54%, at ``u_bank_a1.u_ram``
-     - 0.16%
-     - 1.70%
+     - 1.30%, at ``u_bank_a1.u_ram``
+     - 0.18%
+     - 1.48%
      - 3%
 
 The chip grid must feed the core's M9 straps at least as densely as the
