@@ -81,7 +81,7 @@ of all runs in runs/runs.csv and the sign-off figures in runs/signoff.csv.
 | rtl/ | Verilog: rtl/tile (the partition), rtl/core (the top), the wrappers `dmma_sram`, `dmma_clock_gate`, `dmma_sync`, and `dmma_config.vh` with `BQ_DEPTH` |
 | model/ | the binary64 reference and the command-level model, with their tests |
 | tb/ | the self-checking testbench of `dmma_core` and models for the project's own simulations |
-| tests/ | case generator and cases, the tile unit test, the four-state reset check, the landing checks, the views' OpenSTA test and generators of a shifted view and a moved pin |
+| tests/ | case generator and cases, the tile unit test, the four-state reset check, the gating testbench with its fault patches, the landing checks, the views' OpenSTA test and generators of a shifted view and a moved pin |
 | constraints/ | SDC of each level by mode (`func`, `shift`) |
 | flow/ | the Tcl flow over Yosys and OpenROAD, the floorplan check and the power replay |
 | signoff/ | sign-off configurations and the specification's limits |
