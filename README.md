@@ -235,7 +235,8 @@ does a register clock pin without a clock.
   which only keeps the gate open (the gating testbench catches the last,
   fault patch `hold_stuck`). In the tile, a B queue entry written without
   a push and two C register writes that rewrite the value already held
-  survive.
+  survive. Two branches of the tile's L4 exponent select (carry with a
+  high or exact sum) are not reached.
 - `make handoff` was not run from an empty build folder on this release;
   `make signoff` ran on a checkout whose stages were up to date by the
   content of their inputs.
