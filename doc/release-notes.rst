@@ -7,7 +7,13 @@ Release 1.1
 Release 1.1 recovers power in the clock distributions of both levels and
 in the SRAM clocks. Its figures are those of run tile-12 for the tile and
 run core-16d for the core, judged in one ``make signoff`` at commit 1459bbf.
-@VERDICT@
+Both levels are SIGNOFF PASS there, the tile with 27 checks and the core
+with 29, the power goals included, and 22 of the project's 23 own checks
+pass; views_vs_flat fails on five pins of ``u_tile_0`` whose view is
+pessimistic (signoff/pending). The release run of both levels (``make
+release``) then gave SIGNOFF PASS on the same layouts, the tile with 28
+checks and the core with 30. ``make handoff`` ran on the same build, not
+from an empty build folder.
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~

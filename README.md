@@ -39,7 +39,7 @@ views_vs_flat, on the setup of five pins of `u_tile_0` whose view is
 pessimistic against flat timing (signoff/pending and Known weaknesses).
 The checkout had no local changes, and every flow stage was up to date by
 the content of its inputs, built on this flow just before
-(runs/tile-12.rst, runs/core-16.rst). @RELEASE@ `make handoff RUN=core-16d`
+(runs/tile-12.rst, runs/core-16.rst). The release run of both levels on the same layouts (`make release`, `signoff run --release`) gave SIGNOFF PASS on both levels, the tile with 28 checks and the core with 30, their `record` checks within 2% of the figures of the `make signoff` run (runs/excerpts/release-1.1.txt). `make handoff RUN=core-16d`
 ran at b2ecd3c on the same build (manifest `clean`) and its read-back
 passed; it did not start from an empty build folder. Release 1.0 (tile-11,
 core-15e, `make signoff` at 47183d4) stays buildable from b16f69a.
