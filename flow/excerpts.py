@@ -99,13 +99,24 @@ def views_vs_flat(level):
         text = read(path).splitlines()
         if not text or not text[0].startswith("views_vs_flat "):
             raise Missing("%s has no summary line" % path)
-        rows = []
-        for line in text:
-            fields = line.split()
-            if not line.startswith("views_vs_flat ") and len(fields) >= 5 and re.match(r"-?[0-9.]+$", fields[4]):
-                rows.append((abs(float(fields[4])), line.rstrip()))
-        rows.sort(key=lambda row: -row[0])
-        lines += ["", "## " + path, text[0], "largest differences:"] + [row[1] for row in rows[:5]]
+        # a port row ends in view, flat and difference; a tile pin row has pin, figure, edge, slew or
+        # load, clock slew, view, flat, check, flat check and difference, then the flat figure with the
+        # core's tie cells and its difference
+        tile = "dmma_tile_in_core_" in path
+        columns = [("largest differences:", 9), ("largest differences with the core's tie cells:", 11)] if tile \
+            else [("largest differences:", 4)]
+        lines += ["", "## " + path, text[0]]
+        for title, column in columns:
+            rows = []
+            for line in text:
+                fields = line.split()
+                if not line.startswith("views_vs_flat ") and len(fields) > column \
+                        and re.match(r"-?[0-9]+\.[0-9]+$", fields[column]):
+                    rows.append((abs(float(fields[column])), line.rstrip()))
+            if not rows:
+                raise Missing("%s has no figure in its column %d" % (path, column + 1))
+            rows.sort(key=lambda row: -row[0])
+            lines += [title] + [row[1] for row in rows[:5]]
         lines += [line for line in text if "untimed:" in line]
     return "build/own_checks/views_vs_flat", lines
 

@@ -15,15 +15,15 @@ if ! OUT=$out/early_arc $sta tests/views/early_arc.tcl > $out/early_arc.log 2>&1
   status=1
 fi
 
-# the wrapper of the view first, for the core the core with the tiles' views next, then the flat
-# netlist, which compares them
+# the wrapper of the view first; for the core the core with the tiles' views next, and the flat
+# netlist without the core's tie cells on tile inputs (open); then the flat netlist, which compares them
 for block in $blocks; do
   for mode in $modes; do
     for corner in $corners; do
       name=$out/${block}_${mode}_$corner
       sides="view flat"
       if [ $block = dmma_core ]; then
-        sides="view tiles flat"
+        sides="view tiles open flat"
       fi
       for side in $sides; do
         if ! BLOCK=$block MODE=$mode CORNER=$corner SIDE=$side OUT=$out $sta flow/sta/views_vs_flat.tcl \

@@ -12,9 +12,9 @@ set corner [string toupper $::env(CORNER)]
 set side $::env(SIDE)
 set out $::env(OUT)
 set tolerance [setting TOLERANCE 10]
-if {$block ni {dmma_tile dmma_core} || $mode ni {func shift} || $corner ni {SS TT FF} || $side ni {view tiles flat}
-    || ($side eq "tiles" && $block ne "dmma_core")} {
-  fail "BLOCK is dmma_tile or dmma_core, MODE func or shift, CORNER SS, TT or FF, SIDE view, tiles (dmma_core) or flat"
+if {$block ni {dmma_tile dmma_core} || $mode ni {func shift} || $corner ni {SS TT FF} || $side ni {view tiles open flat}
+    || ($side in {tiles open} && $block ne "dmma_core")} {
+  fail "BLOCK is dmma_tile or dmma_core, MODE func or shift, CORNER SS, TT or FF, SIDE view, tiles (dmma_core), open (dmma_core) or flat"
 }
 file mkdir $out
 set name $out/${block}_${mode}_$corner
@@ -70,6 +70,36 @@ if {$side eq "view"} {
 } else {
   require [expr {$block eq "dmma_core" ? [list $tile_netlist $core_netlist $tile_spef $core_spef] : [list $tile_netlist $tile_spef]}]
   set tiles [read_netlists $block]
+
+  # The open side is the flat netlist without the core's tie cells on tile inputs (u_tile_0 heads the
+  # drain chain and its dr_in_data is tied low). Flat timing carries their constants into the tile and
+  # drops the paths that they block, which a view, written without knowing the tile's neighbours,
+  # keeps; the open side compares the tiles' tables alone. The cells are removed before anything is
+  # timed, since OpenSTA does not propagate constants again after a netlist edit.
+  if {$side eq "open"} {
+    set ties {}
+    foreach cell [get_cells -filter "ref_name =~ TIE*" *] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        set tile_loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {
+          expr {[string match u_tile_* [get_full_name $load]] ? [get_full_name $load] : [continue]}
+        }]
+        if {[llength $tile_loads]} {
+          lappend ties [list [get_full_name $cell] [get_property $cell ref_name] $tile_loads]
+        }
+      }
+    }
+    foreach tie $ties {
+      delete_instance [lindex $tie 0]
+    }
+    set file [open $name.open_ties w]
+    puts $file [join $ties \n]
+    close $file
+    puts "removed [llength $ties] tie cells on tile inputs"
+  }
   read_parasitics $block $tiles
 }
 
@@ -82,7 +112,7 @@ set_clock_latency -source 0 [all_clocks]
 # In shift the netlist's scan flops hold the constraints' scan_en, and the view holds it at its port,
 # which selects the arcs that its shift session wrote with the same case analysis. The core with the
 # tiles' views holds it at its scan flops and the tiles' pins.
-if {$mode eq "shift" && $side in {tiles flat}} {
+if {$mode eq "shift" && $side in {tiles open flat}} {
   hold_scan_selects
 }
 
@@ -183,6 +213,60 @@ if {$side eq "tiles"} {
   }]
 
   set file [open $name.tiles w]
+  puts $file [join $lines \n]
+  close $file
+  exit
+}
+
+# The flat figure of a tile pin: for an input the worst slack of the cells that it drives in the tile,
+# for an output the latest or earliest arrival at the core's cells that it drives.
+proc flat_tile_value {pin figure transition loads} {
+  global property_of
+  set property [dict get $property_of [list $figure $transition]]
+  if {$figure in {setup hold}} {
+    set net [get_nets -quiet $pin]
+    if {[llength $net] != 1} {
+      fail "no net $pin inside the tile in the flat netlist"
+    }
+    set tile [lindex [split $pin /] 0]
+    set cells [lmap load [get_pins -of_objects $net] {
+      expr {[get_property $load direction] eq "input" && [string match $tile/* [get_full_name $load]] ? $load : [continue]}
+    }]
+    set values [lsearch -all -inline -not [lmap load $cells {pin_values $load [list $property]}] -]
+    return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "-"}]
+  }
+  set values [lsearch -all -inline -not [lmap load $loads {
+    set object [get_pins -quiet $load]
+    if {$object eq ""} {
+      fail "$load of $pin is not in the flat netlist"
+    }
+    pin_values $object [list $property]
+  }] -]
+  return [expr {[llength $values] ? [tcl::mathfunc::[expr {$figure eq "max" ? "max" : "min"}] {*}$values] : "-"}]
+}
+set property_of {}
+foreach {direction quantities} $tile_quantities {
+  foreach quantity $quantities {
+    dict set property_of [lrange $quantity 0 1] [lindex $quantity 2]
+  }
+}
+
+proc read_lines {file} {
+  require [list $file]
+  set channel [open $file]
+  set text [string trim [read $channel]]
+  close $channel
+  return [expr {$text eq "" ? {} : [split $text \n]}]
+}
+
+if {$side eq "open"} {
+  sta::set_crpr_enabled 0
+  set lines {}
+  foreach line [read_lines $name.tiles] {
+    lassign $line pin figure transition view_value slew clock_slew loads
+    lappend lines [list $pin $figure $transition [flat_tile_value $pin $figure $transition $loads]]
+  }
+  set file [open $name.open w]
   puts $file [join $lines \n]
   close $file
   exit
@@ -353,62 +437,51 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $views] [dict k
   lappend rows [format "%-20s %-6s %10.1f %10.1f %10.1f  %s" $port $quantity $figure $flat $difference $status]
 }
 
-# the tiles' views in the core against the flat netlist, from the figures of the tiles side
+# The tiles' views in the core against the flat netlist, from the figures of the tiles side. Each
+# figure is judged against the open side, the flat netlist without the core's tie cells on tile inputs,
+# within the tolerance either way. Against the flat netlist with those cells, where their constants
+# can only take paths away, a view may be pessimistic by any amount and optimistic by the tolerance.
 if {$block eq "dmma_core"} {
-  require [list $name.tiles]
   sta::set_crpr_enabled 0
-  set file [open $name.tiles]
-  set tile_lines [split [string trim [read $file]] \n]
-  close $file
-  set property_of {}
-  foreach {direction quantities} $tile_quantities {
-    foreach quantity $quantities {
-      dict set property_of [lrange $quantity 0 1] [lindex $quantity 2]
-    }
+  set tile_lines [read_lines $name.tiles]
+  set opens {}
+  foreach line [read_lines $name.open] {
+    dict set opens [lrange $line 0 2] [lindex $line 3]
   }
+  set ties [read_lines $name.open_ties]
+  set tied_pins [concat {*}[lmap tie $ties {lindex $tie 2}]]
 
   set tile_rows {}
   set tile_failures {}
   set tile_compared 0
   set tile_untimed 0
   set tile_worst 0.0
+  set tied_worst 0.0
+  set tied_pathless 0
   foreach line $tile_lines {
     lassign $line pin figure transition view_value slew clock_slew loads check
-    set property [dict get $property_of [list $figure $transition]]
-    if {$figure in {setup hold}} {
-      set net [get_nets -quiet $pin]
-      if {[llength $net] != 1} {
-        fail "no net $pin inside the tile in the flat netlist"
-      }
-      set tile [lindex [split $pin /] 0]
-      set cells [lmap load [get_pins -of_objects $net] {
-        expr {[get_property $load direction] eq "input" && [string match $tile/* [get_full_name $load]] ? $load : [continue]}
-      }]
-      set values [lsearch -all -inline -not [lmap load $cells {pin_values $load [list $property]}] -]
-      set flat_value [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "-"}]
-    } else {
-      set values [lsearch -all -inline -not [lmap load $loads {
-        set object [get_pins -quiet $load]
-        if {$object eq ""} {
-          fail "$load of $pin is not in the flat netlist"
-        }
-        pin_values $object [list $property]
-      }] -]
-      set flat_value [expr {[llength $values] ? [tcl::mathfunc::[expr {$figure eq "max" ? "max" : "min"}] {*}$values] : "-"}]
+    set key [list $pin $figure $transition]
+    if {![dict exists $opens $key]} {
+      fail "$pin $figure $transition is missing from $name.open"
     }
+    set open_value [dict get $opens $key]
+    set flat_value [flat_tile_value $pin $figure $transition $loads]
 
     set label [format "%-28s %-5s %-4s %8s %8s" $pin $figure $transition \
       [expr {$slew eq "-" ? "-" : [format %.1f $slew]}] [format %.1f $clock_slew]]
-    if {$view_value eq "-" && $flat_value eq "-"} {
+    if {$view_value eq "-" && $open_value eq "-"} {
       incr tile_untimed
-      lappend tile_rows "$label [format {%10s %10s %10s %10s}  - - - -]  untimed on both sides"
+      if {$flat_value ne "-"} {
+        lappend tile_failures "$pin $figure $transition: timed with the core's tie cells only"
+      }
+      lappend tile_rows "$label [format {%10s %10s %10s %10s %10s %10s %10s}  - - - - - - -]  untimed on both sides"
       continue
     }
-    if {$view_value eq "-" || $flat_value eq "-"} {
+    if {$view_value eq "-" || $open_value eq "-"} {
       lappend tile_failures "$pin $figure $transition: timed on the [expr {$view_value eq "-" ? "flat" : "view"}] side only"
       continue
     }
-    set difference [expr {$figure in {setup hold} ? $view_value - $flat_value : $flat_value - $view_value}]
+    set difference [expr {$figure in {setup hold} ? $view_value - $open_value : $open_value - $view_value}]
     incr tile_compared
     if {abs($difference) > abs($tile_worst)} {
       set tile_worst $difference
@@ -417,11 +490,33 @@ if {$block eq "dmma_core"} {
     set status ""
     if {abs($difference) > $tolerance} {
       set status "over $tolerance ps"
-      lappend tile_failures [format "%s %s %s: view %.1f, flat %.1f, difference %.1f ps" $pin $figure $transition $view_value $flat_value $difference]
+      lappend tile_failures [format "%s %s %s: view %.1f, flat %.1f, difference %.1f ps" $pin $figure $transition $view_value $open_value $difference]
+    }
+
+    # with the tie cells: a view that is later in a maximum arrival or larger in a slack is optimistic
+    if {$flat_value eq "-"} {
+      incr tied_pathless
+      set tied_difference -
+      append status " no path with the tie cells"
+    } else {
+      set tied_difference [expr {$figure in {setup hold} ? $view_value - $flat_value : $flat_value - $view_value}]
+      set optimism [expr {$figure eq "min" ? -$tied_difference : $tied_difference}]
+      if {$optimism > $tolerance} {
+        append status " optimistic with the tie cells"
+        lappend tile_failures [format "%s %s %s: view %.1f, flat with the core's tie cells %.1f, optimistic by %.1f ps" \
+          $pin $figure $transition $view_value $flat_value $optimism]
+      }
+      if {abs($tied_difference) > abs($tied_worst)} {
+        set tied_worst $tied_difference
+        set tied_worst_key "$pin $figure $transition"
+      }
+      set flat_value [format %.1f $flat_value]
+      set tied_difference [format %.1f $tied_difference]
     }
     set flat_check [expr {$check eq "-" ? "-" : [format %.1f [expr {$check + $difference}]]}]
     set check [expr {$check eq "-" ? "-" : [format %.1f $check]}]
-    lappend tile_rows "$label [format {%10.1f %10.1f %10s %10s %10.1f}  $view_value $flat_value $check $flat_check $difference]  $status"
+    lappend tile_rows "$label [format {%10.1f %10.1f %10s %10s %10.1f %10s %10s}  $view_value $open_value $check $flat_check \
+      $difference $flat_value $tied_difference]  [string trim $status]"
   }
 
   if {!$tile_compared} {
@@ -433,6 +528,11 @@ if {$block eq "dmma_core"} {
     append tile_summary " ($tile_worst_key)"
   }
   append tile_summary ", $tile_untimed untimed"
+  append tile_summary [format "; with the core's %d tie cells, largest difference %.1f ps" [llength $ties] $tied_worst]
+  if {[info exists tied_worst_key]} {
+    append tile_summary " ($tied_worst_key)"
+  }
+  append tile_summary ", $tied_pathless without a path"
   set file [open $out/dmma_tile_in_core_${mode}_$corner.rpt w]
   puts $file "$tile_summary\n"
   puts $file "view $tile_view"
@@ -440,10 +540,15 @@ if {$block eq "dmma_core"} {
   puts $file "setup and hold: the slack at the tile's input pin, with the core's own transition at the pin and at"
   puts $file "its clock pin; in the flat netlist the worst slack of the cells that the pin drives in the tile"
   puts $file "max and min: the latest and earliest arrival at the core's cells that the output drives"
+  puts $file "flat: the flat netlist without the core's [llength $ties] tie cells on tile inputs ([llength $tied_pins] pins),"
+  puts $file "judged within the tolerance either way; tied flat: the flat netlist as built, whose constants can only"
+  puts $file "take paths away, judged for optimism of the view alone"
   puts $file "check: for the inputs with the largest transitions, the view's constraint at the pin's transitions,"
   puts $file "and the constraint that flat timing implies; difference: flat less view, in the constraint or the arrival\n"
-  puts $file [format "%-28s %-5s %-4s %8s %8s %10s %10s %10s %10s %10s" pin figure edge "slew/load" "clk slew" \
-    "view" "flat" "check" "flat check" difference]
+  puts $file "tie cells removed on the open side: [join [lmap tie $ties {lindex $tie 0}] { }]"
+  puts $file "tile pins they drive: [join $tied_pins { }]\n"
+  puts $file [format "%-28s %-5s %-4s %8s %8s %10s %10s %10s %10s %10s %10s %10s" pin figure edge "slew/load" "clk slew" \
+    "view" "flat" "check" "flat check" difference "tied flat" "tied diff"]
   puts $file [join $tile_rows \n]
   if {[llength $tile_failures]} {
     puts $file "\nfailures"
