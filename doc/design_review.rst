@@ -86,7 +86,7 @@ failing case and the fix now in the plan, or in the interface specification wher
    * - R15, the drain outlives the step
      - The last MMA drains with ``res_ready`` low. Beats 0 to 3 leave, tiles 4 to 7 hold their results, and a gate on "no step in flight" closes, so beats 4 to 7 never arrive.
      - high
-     - The enable includes the drain, gather and row busy terms and a hold of eight edges after the last of them, which covers the drain slots still crossing the tile pass registers. The gate closes once the core is idle (fault patches hold_stuck and hold_term_open).
+     - The enable includes the drain, gather and row busy terms and a hold of eight edges after the last of them, which covers the drain slots still crossing the tile pass registers. The gate closes once the core is idle (fault patches hold_stuck, hold_bit2 and hold_term_open).
      - gating testbench case r15_drain on the RTL and the final netlists, fault patches result_term and hold_edges_3 (a hold of three edges loses the last beat; four passes)
    * - R16, the tile-branch gate earns nothing as measured
      - The idle replay clocked each tile netlist freely and sign-off counts each tile at its own run's power, so a gate on the tile branch saved nothing measured while its ICGx4 cost 38 to 54 ps of insertion at SS against 19 ps of room.

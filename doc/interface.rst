@@ -666,14 +666,15 @@ gates, which a user who holds ``scan_en`` at 1 does not time; they carry
 no derate, since the path search of the view session finds no path from
 ``scan_en`` to a register.
 
-The tile views are measured with ideal transitions at their inputs and
-clock, and their clock-to-output tables follow the load through the
-output's driving cell. In the core the tile pins see larger transitions,
+Up to release 1.0 the tile views were measured with ideal transitions at
+their inputs and clock, while in the core the tile pins see larger ones,
 such as 42.5 ps at the clock pin and 67.3 ps at ``scan_in[1]`` of
-``u_tile_0`` at SS (core-13b), which the tile views do not follow: a
-core view written over them differed from flat timing by up to 14.3 ps on
-the scan ports, whose paths pass through the tiles (runs/views-01.rst).
-The core's views from flat timing have no such error.
+``u_tile_0`` at SS (core-13b): a core view written over them differed from
+flat timing by up to 14.3 ps on the scan ports, whose paths pass through
+the tiles (runs/views-01.rst), and at the tile pins the views were
+optimistic by up to 90.2 ps of setup (runs/views-03.rst). Since release
+1.1 they are the tables above. The core's views come from flat timing and
+do not depend on the tile views.
 
 In a flat session a path search from one input port took from 0.3 s to
 minutes on the 300,000 cells of the core and its tiles. There the derates
@@ -685,4 +686,12 @@ ports with arcs to more than one clock get the path search instead.
 
 ``views_vs_flat`` in ``make signoff`` compares each view with flat timing
 at every port, corner and mode, and requires agreement within 10 ps. Its
-reports give the reason for every port that neither side times.
+reports give the reason for every port that neither side times. It also
+compares the core as the sign-off command times it, through the tile
+views, with flat timing at every tile pin of the core. There the core's
+tie cells on ``u_tile_0``'s ``dr_in_data`` (the head of the drain chain)
+block the tile's worst paths from ``dr_in_valid``, ``dr_in_open`` and
+``dr_in_tag`` in flat timing, which a view of the tile cannot know, so the
+view is up to 92.4 ps pessimistic there at SS. The tile pins are therefore
+judged within 10 ps against flat timing without those tie cells, and
+against flat timing with them for optimism alone (runs/views-04.rst).

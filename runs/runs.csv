@@ -31,6 +31,8 @@ views-01,dmma_tile,views,,,,,,,"c2ecab2 on tile-10: views with derates, early cl
 views-01,dmma_core,views,,,,,,,"c2ecab2 on core-13b with the new tile views: views_vs_flat func 14.3 / 10.0 / 8.1 ps at SS / TT / FF (from 518.8 / 389.2 / 313.2 ps on rst_n), 30 scan figures over 10 ps at SS and 1 at TT; shift 1.9 ps on 55 figures, 25,233 of 25,728 register clock pins without a clock"
 views-02,dmma_tile,views,,,,,,,"fe6f69e to fdd23f1 on tile-11: every register clocked in shift (scan selects held instead of scan_en); output pins without capacitance; internal latency without derates; clock-to-output arcs without derates (sign-off sdc check requires 5% on every cell); views_vs_flat 1.8 / 1.4 / 1.1 ps at SS / TT / FF in both modes"
 views-02,dmma_core,views,,,,,,,"core views from flat timing (flow/sta/views_flat.tcl); on core-14b with tile-11: 41 scan_out figures off by up to 33.7 ps from output pin capacitance, 0.0 ps after; on core-15e under 0.05 ps at every corner and mode"
+views-03,dmma_tile,views,,,,,,,"b229909 views and ca63aed comparison on tile-11 in core-15e: setup and hold as tables over data and clock transition, clock-to-output over load and clock transition; tile pins in the core func SS from 90.2 ps (1,303 over 10 ps) to -20.3 ps (2 over)"
+views-04,dmma_core,views,,,,,,,"dc92dec on tile-12 in core-16d: tile pins judged against flat timing without the core's 64 tie cells on u_tile_0/dr_in_data (7.4 / 4.9 / 3.9 ps at SS / TT / FF, both modes) and for optimism with them (pessimism up to 92.4 ps at u_tile_0/dr_in_valid setup); views_vs_flat passes 12 of 12; fails on the tile-11 views (9,949 failures at SS func)"
 core-15a,dmma_core,final,102.3,0.0,5.5,0,not judged,,"fe6f69e: tile views with derated internal latency; final-stage figures; clock tree check 612.5 ps insertion, 98.0 ps skew at SS (ECO's tile floor one stage short)"
 core-15b,dmma_core,final,76.4,0.0,3.2,0,not judged,,"58d076d, latency without derates: final-stage figures; clock tree check 627.8 ps insertion, 123.6 ps skew at SS: tree node at its children's mean sent the branch to the north-east gather gates 68 um south-west and back"
 core-15c,dmma_core,final,133.3,0.0,4.4,0,not judged,,"1cbd370: tree nodes towards their parent; final-stage figures; clock tree check 642.1 ps, 134.9 ps at SS: the tile branch unbalanced (tile pins 302.8 to 380.2 ps)"

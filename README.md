@@ -153,9 +153,11 @@ utilization before the tree and at the end, channel widths, west and east
 pin pairing on the tile's abstract and its failure on two faulty copies
 (tests/cases/pin_pairing_faults.sh), flat timing of both levels with each
 tile copy's SPEF in `func` and `shift` at SS and FF (flow/sta/flat.tcl),
-the Liberty views against flat timing at every port within 10 ps in `func`
-and `shift` at SS, TT and FF (flow/sta/views_vs_flat.sh, after
-tests/views/early_arc.tcl), the scan shift simulation, the four-state
+the Liberty views against flat timing at every port, and the tile views
+at every tile pin of the core, within 10 ps in `func` and `shift` at SS,
+TT and FF (flow/sta/views_vs_flat.sh, after tests/views/early_arc.tcl; the
+tile pins against flat timing without the core's tie cells on tile inputs,
+and for optimism alone with them, runs/views-04.rst), the scan shift simulation, the four-state
 reset simulation, the gating testbench on the final netlists and its fault
 patches on the RTL (tests/gating), and the idle power of each level: the
 share of full load within 15%, and for the core with its eight tiles at
@@ -208,11 +210,15 @@ does a register clock pin without a clock.
 - The tile leaves its setup slack at +38.3 ps at SS after the threshold
   voltage swap (tile-11: +68.0 ps), so flat timing of the core has less
   room above it.
-- The core's view of the tile is pessimistic by up to 92.4 ps at SS on the
-  setup of `u_tile_0`'s `dr_in_valid`, `dr_in_open` and `dr_in_tag` pins,
-  since the core ties that tile's `dr_in_data` low and flat timing drops
-  the paths behind them. views_vs_flat fails there, and signoff/pending
-  lists it; every other port and tile pin is within 10 ps.
+- The core's view of the tile is pessimistic by up to 92.4 ps at SS (52.7
+  at TT, 42.1 at FF) on the setup of `u_tile_0`'s `dr_in_valid`,
+  `dr_in_open` and `dr_in_tag` pins, since the core ties that tile's
+  `dr_in_data` low and flat timing drops the paths that the constants
+  block. views_vs_flat judges the tile pins within 10 ps against flat
+  timing without those 64 tie cells, where every pin is within 7.4 ps, and
+  lets a view be pessimistic against flat timing with them; there it
+  fails only on optimism over 10 ps (runs/views-04.rst). A constant that
+  the core made by other logic than a tie cell would not be removed.
 - The tile's views come from OpenROAD's timing of its database, whose
   clock-to-output figures are up to 2.5 ps under OpenSTA's flat timing of
   the same netlist and SPEF (`a_out_data[61]` at SS).
@@ -231,9 +237,13 @@ does a register clock pin without a clock.
   gather terms cover the same cycles.
 - Mutants that no test of the sign-off bench catches: the core's compute
   queue counter bit 2 (the count never passes 3), the early C read's
-  condition, and the core gate's hold counter stuck at 1 in its top bit,
-  which only keeps the gate open (the gating testbench catches the last,
-  fault patch `hold_stuck`). In the tile, a B queue entry written without
+  condition, and three in the core gate's hold counter, which only keep
+  the gate open: its top bit stuck at 1 (mutant 25), bit 2 of its next
+  value inverted (94) and its non-zero test stuck at 1 (95). The gating
+  testbench catches the behaviour of each of the three, with the fault
+  patches `hold_stuck`, `hold_bit2` and `hold_term_open` applied to the
+  RTL; the sign-off command's mutants themselves are not run against
+  it. In the tile, a B queue entry written without
   a push and two C register writes that rewrite the value already held
   survive. Two branches of the tile's L4 exponent select (carry with a
   high or exact sum) are not reached.
