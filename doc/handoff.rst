@@ -76,10 +76,20 @@ reads the text views of each level back in OpenROAD
 against the kit and the tile's views, and the SPEF. The netlist with power
 pins and the SDC files are not read back.
 
-``make handoff RUN=core-16d`` was run on the build of runs tile-12 and
-core-16d at commit b2ecd3c without local changes (the manifest says
-``clean``), where no flow stage was out of date, and its read-back passed;
-it did not rebuild the levels from an empty build folder.
+``make handoff RUN=clean-1.1`` ran on a fresh clone of commit 1501b71
+whose build folder was empty, with the default thread counts (``THREADS``
+4, ``ROUTE_THREADS`` 8). It rebuilt both levels from synthesis and packaged
+their views in 79.8 minutes, with the manifest ``clean`` and the read-back
+of both levels passed. The rebuild is that of runs tile-12 and core-16d:
+their synthesized and final netlists, final DEF, the core's ECO database
+and the tile's three timing models and both abstracts are byte for byte
+the same as the build that ``make signoff`` judged at 1459bbf. The SPEF
+files differ only in their ``*DATE`` line and the GDS files only in the
+time stamps of their library and structure records. The core's SS and FF
+timing models list the two clocks' setup and hold arcs of ``scan_en`` in
+the other order (hclk before clk), with the same values; its TT model is
+the same. (One-off comparison with ``cmp`` and a record-by-record reading
+of the GDS files.)
 
 Corners and margins
 -------------------
@@ -487,11 +497,17 @@ signoff/pending is empty. What the integrator should know:
      - figure
      - effect on integration
    * - tile views and transitions
-     - The tile's views follow no input or clock transition. The core's
-       views come from flat timing and agree with it within 0.05 ps; the
-       tile's agree with flat timing of the tile within 1.8 ps.
-     - A design that places ``dmma_tile`` itself and drives its pins with
-       slow edges should time it flat.
+     - The tile's setup and hold arcs are tables over data and clock
+       transition (0 to 400 ps and 0 to 120 ps), its clock-to-output arcs
+       over load and clock transition. In the core they agree with flat
+       timing within 7.4 ps at every tile pin once the core's tie cells are
+       left out; with them, the view of ``u_tile_0``'s ``dr_in_valid``,
+       ``dr_in_open`` and ``dr_in_tag`` is pessimistic by up to 92.4 ps of
+       setup at SS (runs/views-04.rst). The core's views come from flat
+       timing and agree with it within 0.05 ps; the tile's agree with flat
+       timing of the tile within 2.5 ps.
+     - A design that ties tile inputs reads those pins' setup pessimistic
+       through the views; flat timing gives the real figure.
    * - SRAM views
      - The kit's ``fakeram_256x64`` has an abstract, one typical Liberty
        model and no layout.
@@ -504,10 +520,10 @@ signoff/pending is empty. What the integrator should know:
      - The SDC files source /opt/signoff/sdc.tcl.
      - See the section on port drivers and loads.
    * - hold margin
-     - +3.6 ps at FF with the views and in flat timing
+     - +6.7 ps at FF with the views and in flat timing
      - Little room for a later clock edge at the receiving registers.
    * - static IR drop
-     - 1.62% against 2% in the core, worst at a clock buffer
+     - 1.30% against 2% in the core
      - A chip grid sparser than the analysed feed points can exceed the
        core's share.
    * - clock routing
