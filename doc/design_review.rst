@@ -107,8 +107,8 @@ bench`` on both levels), the model test suite passes (91 tests), and the
 tile unit test passes with its assertions enabled (5,496 results, none of
 the five assertions fired). The gating testbench (tests/gating) passes its
 four cases r13_resets, r14_crossings, r15_drain and mixed on the RTL in CI
-and on the final netlists in ``make signoff`` at 1459bbf, and fails on each
-of its seven fault patches there. R7 rests on the routed tile: sign-off
+and on the final netlists in ``make signoff`` at 6642450, and fails on each
+of its eight fault patches there (seven at 1459bbf, before ``hold_bit2``). R7 rests on the routed tile: sign-off
 reads +38.3 ps of setup at SS (tile-12), and flat timing of both levels
 +38.3 ps at SS (core-16d, runs/core-16.rst). R9 is recorded in
 runs/tile-05.rst (``BQ_DEPTH`` 4). R10 was measured on a trial tree

@@ -6,14 +6,20 @@ Release 1.1
 
 Release 1.1 recovers power in the clock distributions of both levels and
 in the SRAM clocks. Its figures are those of run tile-12 for the tile and
-run core-16d for the core, judged in one ``make signoff`` at commit 1459bbf.
-Both levels are SIGNOFF PASS there, the tile with 27 checks and the core
-with 29, the power goals included, and 22 of the project's 23 own checks
-pass; views_vs_flat fails on five pins of ``u_tile_0`` whose view is
-pessimistic (signoff/pending). The release run of both levels (``make
-release``) then gave SIGNOFF PASS on the same layouts, the tile with 28
-checks and the core with 30. ``make handoff`` ran on the same build, not
-from an empty build folder.
+run core-16d for the core. ``make handoff RUN=clean-1.1`` rebuilt both
+levels from an empty build folder on a fresh clone of commit 1501b71 in
+79.8 minutes, to the same netlists, DEF files and views, time stamps and
+the order of two arcs apart (integration notes, section Views). On that
+build, ``make signoff`` at commit 6642450 gave SIGNOFF PASS on both levels,
+the tile with 27 checks and the core with 29, the power goals included,
+with all 23 of the project's own checks passed and signoff/pending empty.
+The release run of both levels (``make release``) then gave SIGNOFF PASS on
+the same layouts, the tile with 28 checks and the core with 30. The first
+``make signoff`` of these layouts, at 1459bbf, gave the same figures; its
+views_vs_flat failed on five pins of ``u_tile_0``, where the tile's view is
+pessimistic because the core ties that tile's ``dr_in_data`` low, and the
+check now judges the tile pins against flat timing without those tie cells
+(runs/views-04.rst).
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
@@ -56,7 +62,7 @@ figure; each tile counts at its own run's figure):
 
    * - part (mW)
      - 1.0 (tile-11, core-15e, 47183d4)
-     - 1.1 (tile-12, core-16d, 1459bbf)
+     - 1.1 (tile-12, core-16d, 6642450)
    * - tile: clock / sequential / combinational / leakage
      - 1.39 / 1.68 / 5.41 / 0.02
      - 0.673 / 1.609 / 5.336 / 0.007
@@ -109,6 +115,25 @@ Idle and full load of the core's standard cells with its eight tiles
      - 1.168
 
 runs/power-03.rst splits these figures by part.
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+Nothing is open: signoff/pending is empty. What was aimed at and not
+reached, and what else the README lists among its known weaknesses:
+
+* Clock insertion stays above the plan's: 583.4 ps in the core at SS
+  against 520, and 271.3 ps in the tile against the 250 ps aimed at for
+  the core's sake (300 in the plan). The core's free-running tree carries
+  81 padding stages; padding shared higher in the tree was not tried.
+* The tile's tree has 120.8 ps of slew at the input of a tap buffer, where
+  no limit applies.
+* The tile's setup slack at SS is +38.3 ps (1.0: +68.0 ps) after the
+  threshold voltage swap.
+* ``repair_timing -recover_power`` stopped with signal 11 on the tile and
+  is not used; the threshold voltages are swapped by slack instead.
+* The core's SS and FF timing models are not byte for byte repeatable (the
+  order of two ``scan_en`` arcs).
 
 Release 1.0
 -----------

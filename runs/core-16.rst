@@ -177,7 +177,25 @@ Of the project's own checks in the same run, 22 of 23 pass. views_vs_flat
 fails on the setup of ``u_tile_0``'s ``dr_in_valid``, ``dr_in_open`` and
 ``dr_in_tag`` pins, where the tile's view is pessimistic by up to 92.4 ps at
 SS, because the core ties that tile's ``dr_in_data`` low
-(runs/excerpts/core-16_views_vs_flat.txt, signoff/pending).
+(signoff/pending at the time). The comparison at the tile pins was then
+changed to judge them against flat timing without the core's tie cells
+(runs/views-04.rst), and the next section's run passed it.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+``make handoff RUN=clean-1.1`` ran on a fresh clone of commit 1501b71 with
+an empty build folder and the default thread counts, and rebuilt both
+levels in 79.8 minutes. Its netlists, DEF files, ECO database and views
+are those of tile-12 and core-16d byte for byte, apart from time stamps
+and the order of two ``scan_en`` arcs in the core's SS and FF models
+(doc/handoff.rst, Views). The same clone, updated to commit 6642450 with
+no flow stage out of date by content, then ran ``make signoff`` in 41.1
+minutes: SIGNOFF PASS on both levels, the tile with 27 checks and the core
+with 29, 23 of 23 own checks passed, and runs/signoff.csv came out
+unchanged (runs/excerpts/core-16_signoff.txt,
+runs/excerpts/core-16_views_vs_flat.txt; the gating testbench failed on
+each of its 8 fault patches).
 
 Clock path stage by stage
 -------------------------

@@ -30,45 +30,52 @@ threshold voltages chosen by slack (doc/plan.rst, Clock gating;
 runs/power-02.rst, runs/tile-12.rst, runs/core-16.rst).
 
 Both levels are routed to GDS and both are SIGNOFF PASS in one `make
-signoff` at commit 1459bbf (tile-12, core-16d): `signoff run
+signoff` at commit 6642450 (tile-12, core-16d): `signoff run
 signoff/dmma_tile.toml --record` with 27 checks and `signoff run
 signoff/dmma_core.toml --record` with 29, the power goals included (tile
-7.618 mW against 8.0 mW, core 134.4 mW against 148.0 mW at TT). Of the
-project's own checks in the same run, 22 of 23 pass. The one that fails is
-views_vs_flat, on the setup of five pins of `u_tile_0` whose view is
-pessimistic against flat timing (signoff/pending and Known weaknesses).
-The checkout had no local changes, and every flow stage was up to date by
-the content of its inputs, built on this flow just before
-(runs/tile-12.rst, runs/core-16.rst). The release run of both levels on the same layouts (`make release`, `signoff run --release`) gave SIGNOFF PASS on both levels, the tile with 28 checks and the core with 30, their `record` checks within 2% of the figures of the `make signoff` run (runs/excerpts/release-1.1.txt). `make handoff RUN=core-16d`
-ran at b2ecd3c on the same build (manifest `clean`) and its read-back
-passed; it did not start from an empty build folder. Release 1.0 (tile-11,
-core-15e, `make signoff` at 47183d4) stays buildable from b16f69a.
+7.618 mW against 8.0 mW, core 134.4 mW against 148.0 mW at TT), and all 23
+of the project's own checks pass; signoff/pending is empty. It ran on a
+fresh clone whose build folder `make handoff RUN=clean-1.1` had filled from
+empty at commit 1501b71 in 79.8 minutes, rebuilding both levels to the same
+netlists, DEF files and views as the build first judged at 1459bbf, time
+stamps and the order of two arcs apart (doc/handoff.rst; runs/core-16.rst,
+Rebuilt from an empty build folder); between the two commits only checks,
+records and documents changed, and no flow stage ran again. The release
+run of both levels on the same layouts (`make release`, `signoff run
+--release`) then gave SIGNOFF PASS on both levels, the tile with 28 checks
+and the core with 30, their `record` checks within 2% of the figures of
+the `make signoff` run, which left runs/signoff.csv unchanged
+(runs/excerpts/release-1.1.txt). The first `make signoff` of these layouts,
+at 1459bbf, gave the same figures, with views_vs_flat failing on five pins
+of `u_tile_0` before its tile-pin rules changed (runs/views-04.rst).
+Release 1.0 (tile-11, core-15e, `make signoff` at 47183d4) stays buildable
+from b16f69a.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 256 cycles a step at most | 256 (`bench_step_cycles`, sign-off goal) | tile-12, core-16d | 1459bbf |
-| results against the model | bit-exact | every bench run passes on both levels (14 and 15 items); the gating testbench passes its 4 cases on the RTL (CI) and the final netlists, and fails on each of its 7 fault patches; 5,496 tile unit checks, 91 model tests | tile-12, core-16d | 1459bbf |
-| gate-level runs | pass on the synthesized and final netlists | tile 22 of 22, core 22 of 22 | tile-12, core-16d | 1459bbf |
-| coverage, all runs | 90% of lines and branches | tile 100% / 95.3%, core 100% / 98.5% | tile-12, core-16d | 1459bbf |
-| mutants, all modules / control | 85% / 70% | tile 30 of 30 / 17 of 20, core 28 of 30 / 17 of 20 | tile-12, core-16d | 1459bbf |
-| tile size | 26,000 cells planned | 34,688 synthesized, 32,633 final without fill and taps | tile-12 | 1459bbf |
-| core size | 14,000 cells planned | 11,622 synthesized, 18,349 final with the trees and 3,786 hold buffers, without fill and taps | tile-12, core-16d | 1459bbf |
-| setup slack at SS | not negative | tile +38.3 ps; core +121.0 ps with the tile views, +38.3 ps flat | tile-12, core-16d | 1459bbf |
-| hold slack | not negative | tile +7.6 ps at FF, +17.6 ps at TT, +28.4 ps at SS; core +6.7 ps at FF, +15.1 ps at TT, +21.0 ps at SS; flat +6.7 ps at FF in `func` and `shift` | tile-12, core-16d | 1459bbf |
-| tile insertion and skew | 350 ps (plan 300), 80 ps (plan 60) at SS | 271.3 ps, 49.4 ps (40.2 ps at TT, 37.1 ps at FF) | tile-12 | 1459bbf |
-| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 583.4 ps, 75.9 ps at SS (59.4 ps at TT, 56.2 ps at FF); tile clock pins within 13.7 ps at SS | tile-12, core-16d | 1459bbf |
-| clock slew | 60 ps at TT (sign-off) | tile 39.1 ps, core 30.9 ps at TT (sign-off); the project's check reports 61.7 ps at SS in the core at a leaf buffer's input and 120.8 ps in the tile at a tap buffer's input | tile-12, core-16d | 1459bbf |
-| tile utilization and aspect | 58%, 3:1 | 56.6% placed, 57.6% final, 51.408 x 155.250 um | tile-12 | 1459bbf |
-| channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | tile-12, core-16d | 1459bbf |
-| west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF; the check fails on copies with one east pin moved by one track or to M5 (tests/cases/pin_pairing_faults.sh, in `make signoff`) | tile-12 | 1459bbf |
-| SLVT share | 35% per block at most | tile 0.0%, core 0.6% of cells | tile-12, core-16d | 1459bbf |
-| idle standard-cell power | 15% of full load at most; the project's goal 4.4 mW at SS | core with its eight tiles 1.938 mW at SS (1.168 mW at TT), 2.3% of full load at SS (1.1% at TT); release 1.0 6.137 mW (runs/power-03.rst) | tile-12, core-16d | 1459bbf |
-| power on the workload | goals: tile 8.0 mW, core 148.0 mW at TT | tile 7.618 mW, core 134.4 mW (129.7 mW of it in the macros: tiles and SRAMs, the SRAMs' share an estimate); release 1.0 8.475 and 155.8 mW | tile-12, core-16d | 1459bbf |
-| static IR drop | tile 1%, core 2% | tile 0.18%, core 1.30% | tile-12, core-16d | 1459bbf |
-| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-12, core-16d | 1459bbf |
-| Liberty views against flat timing | within 10 ps | every port in `func` and `shift` at SS, TT and FF: tile within 2.5 ps, core within 0.05 ps; every tile pin in the core within 10 ps but the setup of five pins of `u_tile_0`, pessimistic by up to 92.4 ps (views_vs_flat fails, listed in signoff/pending) | tile-12, core-16d | 1459bbf |
-| scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 609 or 610 and 1 x 113; 4 and 40 chains pass the shift simulation on the final netlists | tile-12, core-16d | 1459bbf |
-| four-state reset | no X after reset | passes (5 of 5) | tile-12, core-16d | 1459bbf |
+| throughput | 256 cycles a step at most | 256 (`bench_step_cycles`, sign-off goal) | tile-12, core-16d | 6642450 |
+| results against the model | bit-exact | every bench run passes on both levels (14 and 15 items); the gating testbench passes its 4 cases on the RTL (CI) and the final netlists, and fails on each of its 8 fault patches; 5,496 tile unit checks, 91 model tests | tile-12, core-16d | 6642450 |
+| gate-level runs | pass on the synthesized and final netlists | tile 22 of 22, core 22 of 22 | tile-12, core-16d | 6642450 |
+| coverage, all runs | 90% of lines and branches | tile 100% / 95.3%, core 100% / 98.5% | tile-12, core-16d | 6642450 |
+| mutants, all modules / control | 85% / 70% | tile 30 of 30 / 17 of 20, core 28 of 30 / 17 of 20 | tile-12, core-16d | 6642450 |
+| tile size | 26,000 cells planned | 34,688 synthesized, 32,633 final without fill and taps | tile-12 | 6642450 |
+| core size | 14,000 cells planned | 11,622 synthesized, 18,349 final with the trees and 3,786 hold buffers, without fill and taps | tile-12, core-16d | 6642450 |
+| setup slack at SS | not negative | tile +38.3 ps; core +121.0 ps with the tile views, +38.3 ps flat | tile-12, core-16d | 6642450 |
+| hold slack | not negative | tile +7.6 ps at FF, +17.6 ps at TT, +28.4 ps at SS; core +6.7 ps at FF, +15.1 ps at TT, +21.0 ps at SS; flat +6.7 ps at FF in `func` and `shift` | tile-12, core-16d | 6642450 |
+| tile insertion and skew | 350 ps (plan 300), 80 ps (plan 60) at SS | 271.3 ps, 49.4 ps (40.2 ps at TT, 37.1 ps at FF) | tile-12 | 6642450 |
+| core insertion and skew | 595 ps (plan 520), 100 ps (plan 90) | 583.4 ps, 75.9 ps at SS (59.4 ps at TT, 56.2 ps at FF); tile clock pins within 13.7 ps at SS | tile-12, core-16d | 6642450 |
+| clock slew | 60 ps at TT (sign-off) | tile 39.1 ps, core 30.9 ps at TT (sign-off); the project's check reports 61.7 ps at SS in the core at a leaf buffer's input and 120.8 ps in the tile at a tap buffer's input | tile-12, core-16d | 6642450 |
+| tile utilization and aspect | 58%, 3:1 | 56.6% placed, 57.6% final, 51.408 x 155.250 um | tile-12 | 6642450 |
+| channels | 10 um at most | 8.208 um between tiles, 9.600 um to the banks | tile-12, core-16d | 6642450 |
+| west and east tile pins paired | same offset and layer | 139 of 139 pairs on the tile's LEF; the check fails on copies with one east pin moved by one track or to M5 (tests/cases/pin_pairing_faults.sh, in `make signoff`) | tile-12 | 6642450 |
+| SLVT share | 35% per block at most | tile 0.0%, core 0.6% of cells | tile-12, core-16d | 6642450 |
+| idle standard-cell power | 15% of full load at most; the project's goal 4.4 mW at SS | core with its eight tiles 1.938 mW at SS (1.168 mW at TT), 2.3% of full load at SS (1.1% at TT); release 1.0 6.137 mW (runs/power-03.rst) | tile-12, core-16d | 6642450 |
+| power on the workload | goals: tile 8.0 mW, core 148.0 mW at TT | tile 7.618 mW, core 134.4 mW (129.7 mW of it in the macros: tiles and SRAMs, the SRAMs' share an estimate); release 1.0 8.475 and 155.8 mW | tile-12, core-16d | 6642450 |
+| static IR drop | tile 1%, core 2% | tile 0.18%, core 1.30% | tile-12, core-16d | 6642450 |
+| DRC, LVS, routing | clean | both levels: 0 DRC and 0 router violations, LVS (metal traced to cell pins) passes | tile-12, core-16d | 6642450 |
+| Liberty views against flat timing | within 10 ps | every port in `func` and `shift` at SS, TT and FF: tile within 2.5 ps, core within 0.05 ps; every tile pin in the core within 7.4 ps of flat timing without the core's 64 tie cells; with them, pessimistic by up to 92.4 ps on the setup of five pins of `u_tile_0` and optimistic by 7.4 ps at most (runs/views-04.rst) | tile-12, core-16d | 6642450 |
+| scan chains | balanced, every chain shifts | tile 4 x 667, core 7 x 609 or 610 and 1 x 113; 4 and 40 chains pass the shift simulation on the final netlists | tile-12, core-16d | 6642450 |
+| four-state reset | no X after reset | passes (5 of 5) | tile-12, core-16d | 6642450 |
 
 Figures come from the runs named; their records are in runs/, with the table
 of all runs in runs/runs.csv and the sign-off figures in runs/signoff.csv.
@@ -247,9 +254,11 @@ does a register clock pin without a clock.
   a push and two C register writes that rewrite the value already held
   survive. Two branches of the tile's L4 exponent select (carry with a
   high or exact sum) are not reached.
-- `make handoff` was not run from an empty build folder on this release;
-  `make signoff` ran on a checkout whose stages were up to date by the
-  content of their inputs.
+- The core's timing models are not byte for byte repeatable: rebuilt from
+  an empty build folder, the SS and FF models list the setup and hold arcs
+  of `scan_en` for `hclk` and `clk` in the other order, with the same
+  values (doc/handoff.rst, Views). Everything else that the rebuild wrote
+  matched, time stamps apart.
 - The tile is about a third over its planned cell count, most of it in the
   delay-mapped multiplier.
 - Leaf clock nets route on the signal layers: the global router applies
