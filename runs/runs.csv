@@ -43,3 +43,4 @@ core-16a,dmma_core,cts,-595.9,-595.9,1.5,,,,"c907336: core clock gate at the roo
 core-16b,dmma_core,route,,,,,,,"4e7e7c7: enable registered beside the gate (tile-11); routed with insertion 579.7 ps and skew 98.4 ps at SS; ECO stopped on hold at FF held at 1.9 ps (FLW-0991)"
 core-16c,dmma_core,final,134.0,0.0,3.9,0,0,,"8854dcc: core gate and SRAM gates, tile-12, ECO hold fallback; insertion 583.6 ps, skew 76.2 ps at SS; 3,646 hold buffers; make signoff: SIGNOFF FAIL on hold at FF, -8.9 ps on ld_data (port budgets read before the extracted wires in the ECO); power 134.4 mW"
 core-16d,dmma_core,final,121.0,0.0,6.7,0,0,2760.1,"1459bbf (make signoff, tile-12): SIGNOFF PASS (29), tile PASS (27), 22 of 23 own checks pass (views_vs_flat fails on five u_tile_0 pins, pending); power 134.4 mW at TT; idle 1.938 mW at SS; insertion 583.4 ps, skew 75.9 ps at SS; 3,786 hold buffers; flat setup +38.3 ps SS, hold +6.7 ps FF"
+clean-1.1,dmma_core,final,121.0,0.0,6.7,0,0,2760.1,"1501b71 make handoff from an empty build folder on a fresh clone (79.8 min, THREADS 4, ROUTE_THREADS 8): tile-12 and core-16d rebuilt byte for byte but SPEF dates, GDS time stamps and the order of two scan_en arcs in the core's SS and FF models; make signoff at 6642450 on that build: SIGNOFF PASS (tile 27, core 29), 23 of 23 own checks, signoff.csv unchanged (41.1 min); make release: SIGNOFF PASS (28, 30)"
