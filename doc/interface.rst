@@ -325,7 +325,8 @@ results equal to one-at-a-time execution.
    * - a write of ``CTRL`` while commands run
      - takes effect in the ``clk`` domain within 4 ``clk`` cycles after the
        data phase; commands already accepted are not affected
-   * - a read of ``STATUS``, ``STEPS`` or ``COMMANDS`` while commands run
+   * - a read of ``STATUS``, ``STEPS``, ``COMMANDS`` or ``RESULTS`` while
+       commands run
      - returns a snapshot of the ``clk`` domain taken at most 16 ``hclk``
        cycles before the data phase
    * - an error command among other commands
@@ -382,14 +383,28 @@ ignored.
      - RO
      - 0
      - commands accepted, modulo 2^32
+   * - 0x014
+     - ``RESULTS``
+     - RO
+     - 0
+     - result beats taken, modulo 2^32 (release 1.2; reads 0 in 1.1)
 
-``STATUS``, ``STEPS`` and ``COMMANDS`` are snapshots of ``clk``-domain state,
-refreshed continuously by a request and acknowledge handshake. ``BUSY`` is 1
-while an accepted command has not finished or a result beat has not been
-taken. ``ENABLED`` is ``CTRL.ENABLE`` as seen in the ``clk`` domain. An MMA is
+``STATUS``, ``STEPS``, ``COMMANDS`` and ``RESULTS`` are snapshots of
+``clk``-domain state, refreshed continuously by a request and acknowledge
+handshake. ``BUSY`` is 1 while an accepted command has not finished or a
+result beat has not been taken. ``ENABLED`` is ``CTRL.ENABLE`` as seen in the ``clk`` domain. An MMA is
 counted in ``STEPS`` once its last operand is issued to the tiles. ``ERROR``
 sets when the failing command is decoded and stays set until reset or
 ``CLEAR_ERROR``.
+
+``RESULTS`` is new in release 1.2. It counts result beats, that is ``clk``
+edges at which ``res_valid`` and ``res_ready`` are both high. A beat is
+added to the count at the second ``clk`` edge after the edge of its
+transfer, so a snapshot taken at any later edge includes it. In release
+1.2 ``BUSY`` is also 1 while a beat is on its way to the count. Once a
+snapshot reads ``BUSY`` 0, its ``RESULTS`` therefore counts every beat
+transferred since ``rst_n`` last rose. The count wraps from 2^32 - 1 to 0;
+the wrap is not simulated.
 
 Resets
 ------
@@ -415,16 +430,19 @@ run during either reset.
      - the longer of 8 ``clk`` and 6 ``hclk`` cycles
      - commands, pending beats and result beats are discarded; every
        accumulator reads +0; ``ERROR``, causes and counters are cleared;
+       from 1.2 the ``RESULTS`` count and every beat on its way to it are
+       cleared, so that beats transferred before ``rst_n`` rises are not
+       counted;
        tile pipelines and B queues are emptied; SRAM contents and C
        registers are kept
-     - ``CTRL`` keeps its value; ``STATUS``, ``STEPS`` and ``COMMANDS`` read
-       0 until the first snapshot after the reset, at most 16 ``hclk``
+     - ``CTRL`` keeps its value; ``STATUS``, ``STEPS``, ``COMMANDS`` and
+       ``RESULTS`` read 0 until the first snapshot after the reset, at most 16 ``hclk``
        cycles after ``rst_n`` rises
    * - ``hresetn``
      - the longer of 6 ``hclk`` and 8 ``clk`` cycles
      - ``CTRL`` returns to its reset value; snapshots read 0 until the first
        snapshot after the reset; the handshake returns to idle
-     - runs on; sees ``CTRL`` at its reset value within 4 ``clk`` cycles
+     - runs on, the ``RESULTS`` count too; sees ``CTRL`` at its reset value within 4 ``clk`` cycles
 
 While the logic behind a port is in reset the port takes no transfer:
 ``cmd_ready``, ``ld_ready`` and ``res_valid`` are low, and ``ahb_hreadyout``
