@@ -1,0 +1,1 @@
+source flow/dmma_core/final.tcl
