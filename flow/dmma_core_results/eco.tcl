@@ -2,6 +2,8 @@ source flow/lib/flow.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 
+# the constraints propagate the clocks once the tree is built
+set ::clock_tree_built 1
 read_libraries
 read_db $eco_start
 read_spef $eco_start_spef
@@ -436,47 +438,54 @@ for {set round 0} {$round < 3} {incr round} {
   settle $new_insts 10
 }
 
-# New loads on a net of the start go behind a buffer of their own where they are four or more or lie
-# over 25 um from the net's other pins, so that the start's driver and its wire see one small load.
+# New loads on a net of the start go behind a buffer of their own where they are at least min_loads or
+# lie over 25 um from the net's other pins, so that the start's driver and its wire see one small load.
 # The start's cells are not touched by the repairs, which could otherwise only split such a net by
 # moving its old loads.
 set buffer_master [lindex [get_lib_cells BUFx4_ASAP7_75t_[vt_tag [lindex $vt_list 1]]] 0]
 set isolated 0
-foreach name [dict keys $wired] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set loads {}
-  set far 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $before [$inst getName]] || ![$iterm isInputSignal] || ![string match ${eco_prefix}_* [$inst getName]]} {
+proc isolate_new_loads {names min_loads} {
+  global block before position dbu buffer_master eco_prefix isolated new_insts
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    lappend loads $iterm
-    if {[net_distance $net [dict get $position $inst]] > 25 * $dbu} {
-      set far 1
+    set loads {}
+    set far 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $before [$inst getName]] || ![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      if {[net_distance $net [dict get $position $inst]] > 25 * $dbu} {
+        set far 1
+      }
     }
+    if {![llength $loads] || ([llength $loads] < $min_loads && !$far)} {
+      continue
+    }
+    lassign [centre [lmap iterm $loads {dict get $position [$iterm getInst]}]] x y
+    set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set buffer_name ${eco_prefix}_load_$isolated
+    insert_buffer -buffer_cell $buffer_master -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [leaf_driver [[lindex $loads 0] getNet]]
+    if {$buffer eq "NULL" || [dict exists $before [$buffer getName]]} {
+      utl::error FLW 1032 "no buffer ahead of the new loads of $name"
+    }
+    lappend new_insts $buffer
+    dict set position $buffer [list $x $y]
+    incr isolated
+    incr count
   }
-  if {[llength $loads] < 4 && !$far} {
-    continue
-  }
-  lassign [centre [lmap iterm $loads {dict get $position [$iterm getInst]}]] x y
-  set buffer_name ${eco_prefix}_load_$isolated
-  insert_buffer -buffer_cell $buffer_master \
-    -load_pins [get_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $buffer_name -net_name ${buffer_name}_net
-  set buffer [leaf_driver [[lindex $loads 0] getNet]]
-  if {$buffer eq "NULL" || [dict exists $before [$buffer getName]]} {
-    utl::error FLW 1032 "no buffer ahead of the new loads of $name"
-  }
-  lappend new_insts $buffer
-  dict set position $buffer [list $x $y]
-  incr isolated
+  return $count
 }
-utl::info FLW 1031 "$isolated nets of the start give their new loads a buffer of their own"
+set count [isolate_new_loads [dict keys $wired] 4]
+utl::info FLW 1031 "$count nets of the start give their new loads a buffer of their own"
 
 # --- clock ------------------------------------------------------------------------------------------------
 # A register hangs on the nearest leaf of its clock group (the tree under its clock port or clock gate,
@@ -578,13 +587,16 @@ utl::info FLW 1014 "[llength $new_registers] registers on their clock groups, [l
 # The new registers of a clock port share its chains so that their lengths stay within one register
 # of each other. A register goes in ahead of a flop of a chain with room, preferring one on its own
 # clock leaf, then the nearest: it takes that flop's scan input net and drives its scan input, and
-# its scan enable is that flop's.
+# its scan enable is that flop's. A chain's first flop is not taken, since hold repair cannot buffer a
+# scan input port's net for a new load alone.
 set chain_of {}
 set chain_length {}
+set chain_first {}
 foreach {clock chains} $eco_chains {
   foreach chain $chains {
     lassign [chain_members $chain] source members end_buffer
     dict set chain_length $chain [llength $members]
+    dict set chain_first [lindex $members 0] 1
     foreach flop $members {
       dict set chain_of $flop $chain
     }
@@ -624,7 +636,8 @@ foreach {clock chains} $eco_chains {
     set best ""
     set best_key {}
     dict for {flop chain} $chain_of {
-      if {$chain ni $chains || [dict get $chain_length $chain] >= [dict get $target $chain]} {
+      if {$chain ni $chains || [dict get $chain_length $chain] >= [dict get $target $chain] ||
+          [dict exists $chain_first $flop]} {
         continue
       }
       set flop_leaf [[$flop findITerm CLK] getNet]
@@ -653,6 +666,10 @@ foreach {clock chains} $eco_chains {
     incr inserted
   }
 }
+# scan enables of the new registers, at two loads already, since the enable nets run near their limit
+set enable_nets [lsort -unique [lmap register $new_registers {[[$register findITerm SE] getNet] getName}]]
+set count [isolate_new_loads $enable_nets 2]
+utl::info FLW 1034 "$count scan enable nets give their new loads a buffer of their own"
 foreach {clock chains} $eco_chains {
   foreach chain $chains {
     lassign [chain_members $chain] source members end_buffer
@@ -746,20 +763,60 @@ proc repair_eco {kind margin} {
     set_false_path -$kind -to $excluded
   }
   utl::info FLW 1018 "$kind repair: [llength $excluded] untouched endpoints under [format %.0f $margin] ps left out"
+  # a repair that stops on a start cell's pin leaves the rest to the hold cells below
   if {$kind eq "hold"} {
-    repair_timing -hold -hold_margin $margin -verbose
+    set failed [catch {repair_timing -hold -hold_margin $margin -verbose} message]
   } else {
-    repair_timing -setup -setup_margin $margin -verbose
+    set failed [catch {repair_timing -setup -setup_margin $margin -verbose} message]
+  }
+  if {$failed} {
+    utl::warn FLW 1036 "$kind repair stopped: $message"
   }
   if {[llength $excluded]} {
     unset_path_exceptions -$kind -to $excluded
   }
 }
 
+# After routing, hold misses of the change get a kit hold cell right in front of the pin, sized by the
+# miss (at FF with a small load HB1 to HB4 give about 11, 17, 23 and 30 ps). repair_timing cannot do
+# it there: its buffers go ahead of every load of a net, and the other loads are the start's.
+set hold_count 0
+proc hold_cells {margin} {
+  global block dbu new_insts vt_list eco_prefix hold_count position
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    if {![$path_end is_output_delay] && [eco_endpoint [$path_end pin]]} {
+      lappend pins [list [get_full_name [$path_end pin]] [sta::format_time [$path_end slack] 3]]
+    }
+  }
+  foreach entry $pins {
+    lassign $entry pin slack
+    set need [expr {$margin - $slack}]
+    set size [expr {$need <= 8 ? 1 : $need <= 14 ? 2 : $need <= 20 ? 3 : 4}]
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set inst [$iterm getInst]
+    set protected [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    lassign [$iterm getAvgXY] found x y
+    set name ${eco_prefix}_hold_$hold_count
+    insert_buffer -buffer_cell [lindex [get_lib_cells HB${size}xp67_ASAP7_75t_[vt_tag [lindex $vt_list 0]]] 0] \
+      -load_pins [get_pins $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    $inst setDoNotTouch $protected
+    set buffer [leaf_driver [$iterm getNet]]
+    lappend new_insts $buffer
+    dict set position $buffer [list $x $y]
+    utl::info FLW 1035 [format "HB%dxp67 ahead of %s, hold %.1f ps" $size $pin $slack]
+    incr hold_count
+  }
+  return [llength $pins]
+}
+
 repair_design -verbose
 repair_eco setup 0
 unset_case_analysis [get_ports scan_en]
 repair_eco hold 8
+hold_cells 5
 set_case_analysis 0 [get_ports scan_en]
 legalize
 foreach inst [$block getInsts] {
@@ -788,7 +845,15 @@ proc wire_changes {signatures} {
       }
     } elseif {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
         [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      incr new_nets
+      # a net that lost its wires in a repair counts as routed again
+      if {[dict exists $signatures $name]} {
+        incr rerouted
+        if {[dict exists $wired $name]} {
+          dict set rerouted_names $name 1
+        }
+      } else {
+        incr new_nets
+      }
     }
   }
   utl::info FLW 1019 "$rerouted nets routed again, $new_nets nets without wires"
@@ -864,11 +929,12 @@ proc eco_misses {} {
   foreach {option limit} {min 2.0 max 0.0} {
     foreach path_end [find_timing_paths -path_delay $option -group_path_count 1000 -endpoint_path_count 1 -slack_max $limit] {
       if {![$path_end is_output_delay] && [eco_endpoint [$path_end pin]]} {
+        utl::info FLW 1033 [format "%s miss at %s: %s" $option [get_full_name [$path_end pin]] [sta::format_time [$path_end slack] 1]]
         incr misses
       }
     }
   }
-  report_check_types -max_slew -max_capacitance -max_fanout > /dev/null
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   return [expr {$misses + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
@@ -903,7 +969,7 @@ for {set round 1} {1} {incr round} {
   repair_design -verbose
   repair_eco setup 0
   unset_case_analysis [get_ports scan_en]
-  repair_eco hold 8
+  hold_cells 5
   set_case_analysis 0 [get_ports scan_en]
   legalize
   foreach inst [$block getInsts] {
