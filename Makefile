@@ -13,8 +13,6 @@ SHELL := bash
 
 build := build/$(BLOCK)
 setup := flow/$(BLOCK)/setup.tcl
-sources := $(shell printf 'source %s\nputs [concat $$verilog_files $$include_files [expr {[info exists partition_files] ? $$partition_files : ""}]]\n' $(setup) | tclsh)
-partition_views := $(shell printf 'source %s\nputs [expr {[info exists partition_lef] ? [concat $$partition_lef [dict values $$partition_liberty]] : ""}]\n' $(setup) | tclsh)
 constraints := $(wildcard constraints/$(BLOCK).*.sdc)
 library := $(wildcard flow/lib/*.tcl)
 yosys_version := $(shell yosys -V)
@@ -29,6 +27,34 @@ define hash
 endef
 
 .PHONY: synth floorplan global_place place cts route eco final views check_floorplan ci-tile clean FORCE
+
+platform := $(FLOW_HOME)/platforms/asap7
+cell_gds := $(foreach vt,L R SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Stream out by KLayout with the platform's layer map. The reader takes the macros' LEFs from the
+# folder of the DEF, where they are copied, and the technology file finds the others from there.
+# Wires are read as joined paths, since a route whose end segment is shorter than half its width is
+# otherwise split wrongly, and such end stubs are dropped first (see the script). The arguments are
+# the build folder, the top cell, the macros' LEFs and the GDS of the hardened macros.
+define stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --reference-dir $(1) \
+	  --lef-files $(platform)/lef/asap7_tech_1x_201209.lef $(wildcard $(platform)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+	cp $(3) $(1)
+	sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $(1)/klayout.lyt
+	$(PYTHON_EXE) flow/gds/trim_short_ends.py $(1)/6_final.def $(platform)/lef/asap7_tech_1x_201209.lef \
+	  $(1)/6_final_stream.def
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final_stream.def \
+	  -rd in_files="$(cell_gds) $(4)" -rd seal_file= -rd out_file=$(1)/6_final_new.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(1)/logs/6_gds.log
+	mv $(1)/6_final_new.gds $(1)/6_final.gds
+endef
+
+# the ECO of release 1.2 has stage rules of its own, further down
+ifneq ($(BLOCK),dmma_core_results)
+sources := $(shell printf 'source %s\nputs [concat $$verilog_files $$include_files [expr {[info exists partition_files] ? $$partition_files : ""}]]\n' $(setup) | tclsh)
+partition_views := $(shell printf 'source %s\nputs [expr {[info exists partition_lef] ? [concat $$partition_lef [dict values $$partition_liberty]] : ""}]\n' $(setup) | tclsh)
 
 synth: $(build)/1_synth.v
 floorplan: $(build)/2_floorplan.odb
@@ -94,28 +120,12 @@ $(build)/6_final.odb: $(build)/final.hash
 	$(openroad) -log $(build)/logs/6_final.log flow/$(BLOCK)/final.tcl > /dev/null
 	head -16 $(build)/reports/6_final.rpt
 
-# Stream out by KLayout with the platform's layer map. The reader takes the macros' LEFs from the
-# folder of the DEF, where they are copied, and the technology file finds the others from there.
-# Wires are read as joined paths, since a route whose end segment is shorter than half its width is
-# otherwise split wrongly, and such end stubs are dropped first (see the script).
-platform := $(FLOW_HOME)/platforms/asap7
-cell_gds := $(foreach vt,L R SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 partition_gds := $(shell printf 'source %s\nputs [expr {[info exists partition_gds] ? $$partition_gds : ""}]\n' $(setup) | tclsh)
 partition_lef_file := $(shell printf 'source %s\nputs [expr {[info exists partition_lef] ? $$partition_lef : ""}]\n' $(setup) | tclsh)
 macro_lefs := $(platform)/lef/fakeram_256x64.lef $(partition_lef_file)
+
 $(build)/6_final.gds: $(build)/6_final.odb $(partition_gds) flow/gds/trim_short_ends.py
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform)/KLayout/asap7.lyt \
-	  --output $(build)/klayout.lyt --reference-dir $(build) \
-	  --lef-files $(platform)/lef/asap7_tech_1x_201209.lef $(wildcard $(platform)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
-	cp $(macro_lefs) $(build)
-	sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $(build)/klayout.lyt
-	$(PYTHON_EXE) flow/gds/trim_short_ends.py $(build)/6_final.def $(platform)/lef/asap7_tech_1x_201209.lef \
-	  $(build)/6_final_stream.def
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(build)/6_final_stream.def \
-	  -rd in_files="$(cell_gds) $(partition_gds)" -rd seal_file= -rd out_file=$(build)/6_final_new.gds \
-	  -rd tech_file=$(build)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  2>&1 | tee $(build)/logs/6_gds.log
-	mv $(build)/6_final_new.gds $@
+	$(call stream,$(build),$(BLOCK),$(macro_lefs),$(partition_gds))
 
 # layout picture: cells by kind, macros, clock wires and pins
 $(build)/6_final.png: $(build)/6_final.odb flow/layout_image.py
@@ -150,6 +160,133 @@ $(partition_gds) $(partition_gds:.gds=.v) $(partition_gds:.gds=.spef):
 
 $(partition_views):
 	$(MAKE) BLOCK=$(word 2,$(subst /, ,$@)) views
+endif
+
+# Release 1.2 adds the RESULTS register to the signed-off 1.1 core as a functional ECO. The patch
+# is applied to a copy of the sources in build/dmma_core_results/src, whose netlist the ECO stage
+# takes to the 1.1 layout. The 1.1 levels stay buildable from the repository as they are.
+results := build/dmma_core_results
+results_patch := eco/results_count.patch
+results_tree := $(shell find rtl tb tests model flow constraints design.json -type f -not -path '*/__pycache__/*' \
+  -not -path '*/.pytest_cache/*' -not -name '*.pyc' | LC_ALL=C sort)
+core_setup := flow/dmma_core/setup.tcl
+core_views := $(shell printf 'source %s\nputs [concat $$partition_lef [dict values $$partition_liberty]]\n' $(core_setup) | tclsh)
+core_gds := $(shell printf 'source %s\nputs $$partition_gds\n' $(core_setup) | tclsh)
+core_macro_lefs := $(platform)/lef/fakeram_256x64.lef $(shell printf 'source %s\nputs $$partition_lef\n' $(core_setup) | tclsh)
+core_constraints := $(wildcard constraints/dmma_core.*.sdc)
+results_flow := flow/dmma_core_results/setup.tcl $(wildcard flow/dmma_core_results/*.tcl flow/eco/*) $(core_setup)
+
+.PHONY: results results_copy results_links
+
+# a patch that does not apply in full stops the build
+$(results)/copy.hash: $(results_tree) $(results_patch) FORCE
+	$(call hash,patch -p1 --fuzz=0)
+$(results)/src/design.json: $(results)/copy.hash
+	rm -rf $(results)/src
+	mkdir -p $(results)/src
+	@echo "tar: $(words $(results_tree)) files of $(sort $(foreach file,$(results_tree),$(firstword $(subst /, ,$(file))))) to $(results)/src"
+	@tar -cf - $(results_tree) | tar -xmf - -C $(results)/src
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(results)/src < $(results_patch) > $(results)/logs/patch.log \
+	  || { cat $(results)/logs/patch.log; echo "$(results_patch) does not apply"; exit 1; }
+	cat $(results)/logs/patch.log
+	touch $@
+
+# the sign-off's design file, with the sources and cases of the copy
+$(results)/design.json: $(results)/src/design.json flow/patched/design_json.py
+	$(PYTHON_EXE) flow/patched/design_json.py $< $(results)/src $@
+
+results_copy: $(results)/design.json
+
+# the 1.1 synthesis script on the patched sources, inside the copy
+$(results)/synth.hash: $(results)/src/design.json FORCE
+	@mkdir -p $(@D)/logs
+	@files=$$(cd $(results)/src && printf 'source %s\nputs [concat $$verilog_files $$include_files $$partition_files]\n' \
+	  $(core_setup) | tclsh) && \
+	{ echo "$(yosys_version)"; cd $(results)/src && sha256sum $$files $(core_setup) flow/lib/asap7.tcl flow/yosys/*; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(results)/1_synth.v: $(results)/synth.hash
+	cd $(results)/src && BLOCK=dmma_core yosys -c flow/yosys/synth.tcl -l ../logs/1_synth.log > /dev/null
+	cp $(results)/src/build/dmma_core/1_synth.v $@
+	cat $(results)/src/build/dmma_core/reports/synth_summary.txt
+
+# the ECO on the 1.1 layout, with the 1.1 and the patched netlists
+$(results)/eco.hash: build/dmma_core/6_final.odb build/dmma_core/6_final.spef build/dmma_core/1_synth.v $(results)/1_synth.v \
+  flow/dmma_core_results/eco.tcl $(results_flow) $(library) $(core_views) $(core_constraints) FORCE
+	$(call hash,$(openroad_version) $(ROUTE_THREADS))
+$(results)/5_eco.odb: $(results)/eco.hash
+	BLOCK=dmma_core_results THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(results)/logs/5_eco.log flow/dmma_core_results/eco.tcl > /dev/null
+	test -s $@ || { echo "flow/dmma_core_results/eco.tcl wrote no $@"; exit 1; }
+
+$(results)/final.hash: $(results)/5_eco.odb flow/dmma_core_results/final.tcl $(results_flow) $(library) $(core_views) \
+  $(core_constraints) FORCE
+	$(call hash,$(openroad_version))
+$(results)/6_final.odb: $(results)/final.hash
+	rm -f $@ $(addprefix $(results)/6_final,.def .v _pg.v .spef)
+	BLOCK=dmma_core_results $(openroad) -log $(results)/logs/6_final.log flow/dmma_core_results/final.tcl > /dev/null
+	for file in $@ $(addprefix $(results)/6_final,.def .v _pg.v .spef); do \
+	  test -s $$file || { echo "flow/dmma_core_results/final.tcl wrote no $$file"; exit 1; }; \
+	done
+$(results)/6_final.def $(results)/6_final.v $(results)/6_final_pg.v $(results)/6_final.spef: $(results)/6_final.odb ;
+
+# streamed with the tile's layout, as the 1.1 core
+$(results)/6_final.gds: $(results)/6_final.odb $(core_gds) flow/gds/trim_short_ends.py
+	$(call stream,$(results),dmma_core,$(core_macro_lefs),$(core_gds))
+
+$(results)/6_final.png: $(results)/6_final.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(results)/6_final.def $@ $(core_macro_lefs)
+
+# Timing models from flat timing with the tiles, as the 1.1 core's, and the abstract, all named
+# dmma_core. The netlist and parasitics must be named too, since flow/sta/load.tcl defaults to the
+# 1.1 core's.
+results_view_inputs := flow/views.tcl flow/views_model.tcl flow/sta/shift_case.tcl flow/sta/views_flat.tcl \
+  flow/sta/load.tcl $(results)/6_final.v $(results)/6_final.spef $(core_gds:.gds=.v) $(core_gds:.gds=.spef)
+results_view = BLOCK=dmma_core VIEW_BUILD=$(results) CORE_NETLIST=$(results)/6_final.v CORE_SPEF=$(results)/6_final.spef \
+  sta -no_init -no_splash -exit -threads $(THREADS) flow/sta/views_flat.tcl > $(results)/logs/views_$${view}_$$mode.log 2>&1
+$(results)/views.hash: $(results)/6_final.odb $(results_view_inputs) $(core_views) $(results_flow) $(library) \
+  $(core_constraints) FORCE
+	$(call hash,$(openroad_version) $(shell sta -version))
+$(results)/views/dmma_core.lef: $(results)/views.hash
+	rm -rf $(results)/views
+	for view in SS TT FF; do \
+	  for mode in shift func; do \
+	    VIEW=$$view MODE=$$mode $(results_view) \
+	      || { echo "view $$view $$mode failed, see $(results)/logs/views_$${view}_$$mode.log"; exit 1; }; \
+	  done & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || exit 1; done
+	BLOCK=dmma_core_results VIEW=lef VIEW_STAGE=6_final $(openroad) -log $(results)/logs/views_lef.log flow/views.tcl > /dev/null
+	for file in $(addprefix $(results)/views/dmma_core,.lef _SS.lib _TT.lib _FF.lib); do \
+	  test -s $$file || { echo "no $$file"; exit 1; }; \
+	done
+	ls -l $(results)/views
+$(addprefix $(results)/views/dmma_core_,SS.lib TT.lib FF.lib): $(results)/views/dmma_core.lef ;
+
+# The copy gets a build folder with the tile's and the ECO's layouts under the 1.1 names, so that
+# the project's checks with fixed paths run on the ECO from inside the copy.
+results_links: $(results)/src/design.json
+	mkdir -p $(results)/src/build/dmma_core
+	ln -sfn ../../../dmma_tile $(results)/src/build/dmma_tile
+	for file in 6_final.odb 6_final.def 6_final.v 6_final_pg.v 6_final.spef 6_final.gds views; do \
+	  ln -sfn ../../../$$file $(results)/src/build/dmma_core/$$file; \
+	done
+
+# the ECO's stages by their usual names
+ifeq ($(BLOCK),dmma_core_results)
+synth: $(results)/1_synth.v
+eco: $(results)/5_eco.odb
+final: $(results)/6_final.gds $(results)/6_final.png $(results)/views/dmma_core.lef $(results)/design.json results_links
+views: $(results)/views/dmma_core.lef
+floorplan global_place place cts route:
+	@echo "the ECO starts from the 1.1 layout and has no $@ stage"
+	@exit 1
+endif
+
+# both 1.1 levels, then the ECO to GDS and views
+results:
+	$(MAKE) BLOCK=dmma_tile final
+	$(MAKE) BLOCK=dmma_core final
+	$(MAKE) BLOCK=dmma_core_results final
 
 # floorplan and scan targets on the latest placed database
 check_floorplan:
