@@ -313,11 +313,10 @@ FORCE:
 ci:
 	bash tests/ci.sh
 
-# the views of both levels, with a manifest, in build/handoff
+# the views of the tile and of the core after the ECO, with a manifest, in build/handoff
 .PHONY: handoff
 handoff:
-	$(MAKE) BLOCK=dmma_tile final
-	$(MAKE) BLOCK=dmma_core final
+	$(MAKE) results
 	bash flow/handoff.sh
 
 # idle and full-load power of the routed tile, from a gate-level replay of the workload
@@ -326,21 +325,24 @@ idle_power:
 	$(MAKE) BLOCK=dmma_tile final
 	bash flow/power/idle_power.sh
 
-# both levels to GDS and views, the sign-off command on each and the project's own checks
+# both levels of release 1.1 and the ECO to GDS and views, the sign-off command on each and the
+# project's own checks
 .PHONY: signoff
 signoff:
 	bash flow/signoff.sh
 
-# the release run of both levels on the layouts that make signoff judged: nothing may be open, and
-# each figure lies within 2% of the one that make signoff recorded in runs/signoff.csv
+# the release run of the tile and of the core after the ECO on the layouts that make signoff judged:
+# nothing may be open, and each figure lies within 2% of the one that make signoff recorded in
+# runs/signoff.csv
 .PHONY: release
 release:
 	mkdir -p build/release
 	signoff run signoff/dmma_tile.toml --release -j 6 --out build/signoff/release_dmma_tile > build/release/dmma_tile.log 2>&1 & \
-	signoff run signoff/dmma_core.toml --release -j 6 --out build/signoff/release_dmma_core > build/release/dmma_core.log 2>&1 & \
+	signoff run signoff/dmma_core_results.toml --release -j 6 --out build/signoff/release_dmma_core_results \
+	  > build/release/dmma_core_results.log 2>&1 & \
 	wait; \
 	status=0; \
-	for level in dmma_tile dmma_core; do \
+	for level in dmma_tile dmma_core_results; do \
 	  tail -n 1 build/release/$$level.log; \
 	  grep -q "^SIGNOFF PASS" build/release/$$level.log || status=1; \
 	done; \

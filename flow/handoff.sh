@@ -11,6 +11,13 @@ if [ -n "$(git status --porcelain)" ]; then
   state=dirty
 fi
 
+# Release 1.2 ships the tile of release 1.1 and the core after the RESULTS ECO, which is built in
+# build/dmma_core_results and keeps the cell name dmma_core.
+release=1.2
+patch=eco/results_count.patch
+[ -s $patch ] || { echo "missing: $patch"; exit 1; }
+patch_sum=$(sha256sum $patch | cut -d' ' -f1)
+
 # views of each level: source, packaged name, comment style, how the source was made
 views=()
 view() {
@@ -18,6 +25,11 @@ view() {
 }
 for level in dmma_tile dmma_core; do
   build=build/$level
+  flow=flow/$level
+  if [ $level = dmma_core ]; then
+    build=build/dmma_core_results
+    flow=flow/dmma_core_results
+  fi
   view $build/6_final.gds $level/$level.gds none "layout streamed out by KLayout from 6_final.def (Makefile)"
   view $build/views/$level.lef $level/$level.lef hash "abstract written by flow/views.tcl"
   writer=flow/views.tcl
@@ -25,10 +37,10 @@ for level in dmma_tile dmma_core; do
   for corner in SS TT FF; do
     view $build/views/${level}_$corner.lib $level/${level}_$corner.lib block "timing model at $corner written by $writer with flow/views_model.tcl"
   done
-  view $build/6_final.v $level/$level.v slash "netlist without power pins, fill and taps, written by flow/$level/final.tcl"
-  view $build/6_final_pg.v $level/${level}_pg.v slash "netlist with power pins and taps, without fill, written by flow/$level/final.tcl"
+  view $build/6_final.v $level/$level.v slash "netlist without power pins, fill and taps, written by $flow/final.tcl"
+  view $build/6_final_pg.v $level/${level}_pg.v slash "netlist with power pins and taps, without fill, written by $flow/final.tcl"
   view $build/6_final.spef $level/$level.spef slash \
-    "parasitics of the kit's only extraction corner (rcx_patterns.rules), written by flow/$level/final.tcl"
+    "parasitics of the kit's only extraction corner (rcx_patterns.rules), written by $flow/final.tcl"
   for mode in func shift; do
     view constraints/$level.$mode.sdc $level/$level.$mode.sdc hash "constraints of the $mode mode, kept in the repository"
   done
@@ -57,6 +69,15 @@ if [ "$missing" -gt 0 ]; then
   exit 1
 fi
 
+# the ECO must leave every pin of the core where release 1.1 has it
+if ! python3 flow/patched/lef_pins.py dmma_core build/dmma_core/views/dmma_core.lef build/dmma_core_results/views/dmma_core.lef \
+     > build/handoff_lef_pins.log; then
+  cat build/handoff_lef_pins.log
+  echo "hand-off not written: the core's pins differ from release 1.1"
+  exit 1
+fi
+tail -n 1 build/handoff_lef_pins.log
+
 # the package replaces the last one only once it has been read back
 new=$out.new
 rm -rf "$new"
@@ -76,9 +97,10 @@ done
 
 # manifest and checksums
 {
-  echo "Bisoke-DMMA hand-off views"
+  echo "Bisoke-DMMA hand-off views, release $release"
   echo "commit    $commit ($state)"
   echo "run       $run"
+  echo "core      release 1.1 layout with the ECO $patch (sha256 $patch_sum)"
   echo "packaged  $(date -u '+%Y-%m-%d %H:%M UTC') by flow/handoff.sh"
   echo "openroad  $(openroad -version)"
   echo "yosys     $(yosys -V)"
@@ -109,5 +131,5 @@ done
 rm -rf "$out"
 mv "$new" "$out"
 
-echo "hand-off of commit $commit ($state), run $run, in $out:"
+echo "hand-off of release $release, commit $commit ($state), run $run, in $out:"
 ls -l "$out" "$out/dmma_tile" "$out/dmma_core"

@@ -1,5 +1,6 @@
 #!/bin/bash
-# both levels to GDS and views, the sign-off command on each, then the project's own checks
+# both levels of release 1.1 and the ECO of release 1.2 to GDS and views, the sign-off command on
+# each, then the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/own_checks
@@ -7,8 +8,8 @@ rm -rf "$out"
 mkdir -p "$out"
 openroad="openroad -no_init -no_splash -exit -threads 2"
 
-make BLOCK=dmma_tile final || exit 1
-make BLOCK=dmma_core final || exit 1
+make results || exit 1
+eco=build/dmma_core_results
 
 names=()
 pids=()
@@ -50,17 +51,22 @@ start pin_pairing_faults env OUT=$out/pin_pairing_faults LEF=build/dmma_tile/vie
   bash tests/cases/pin_pairing_faults.sh
 # flat timing across both levels fails on negative slack; its script fails only when it can't time
 flat() {
-  local mode=$1 corner=$2 report=$out/flat_$1_$2.rpt
-  MODE=$mode CORNER=$corner REPORT=$report sta -no_init -no_splash -exit -threads 2 flow/sta/flat.tcl || return 1
+  local mode=$1 corner=$2 report=$out/$3.rpt
+  shift 3
+  env "$@" MODE=$mode CORNER=$corner REPORT=$report sta -no_init -no_splash -exit -threads 2 flow/sta/flat.tcl || return 1
   awk '/^flat / {found = 1; if ($5 < 0 || $7 < 0) bad = 1} END {exit !(found && !bad)}' $report
 }
 # each corner and mode on its own, so that a miss in one does not hide the others
 for mode in func shift; do
   for corner in SS FF; do
-    start flat_${mode}_$corner flat $mode $corner
+    start flat_${mode}_$corner flat $mode $corner flat_${mode}_$corner
+    start flat_${mode}_${corner}_dmma_core_results flat $mode $corner flat_${mode}_${corner}_dmma_core_results \
+      CORE_NETLIST=$eco/6_final.v CORE_SPEF=$eco/6_final.spef
   done
 done
 start views_vs_flat env OUT=$out/views_vs_flat THREADS=2 bash flow/sta/views_vs_flat.sh
+start views_vs_flat_dmma_core_results env OUT=$out/views_vs_flat_dmma_core_results THREADS=2 BLOCKS=dmma_core \
+  CORE_VIEWS=$eco/views CORE_NETLIST=$eco/6_final.v CORE_SPEF=$eco/6_final.spef bash flow/sta/views_vs_flat.sh
 
 start scan_sim_dmma_tile env BLOCK=dmma_tile SCAN_OUT=$out/scan_dmma_tile bash flow/scan/shift_sim.sh
 start scan_sim_dmma_core env BLOCK=dmma_core SCAN_OUT=$out/scan_dmma_core bash flow/scan/shift_sim.sh
@@ -71,10 +77,36 @@ start gating_faults env FAULTS=1 GATING_OUT=$out/gating_faults JOBS=2 bash tests
 start idle_power bash flow/power/idle_power.sh
 start idle_power_dmma_core env POWER_CORE_OUT=$out/power_core bash flow/power/idle_power_core.sh
 
-# the top's run needs the tile's own run to have passed first
+# The ECO's layout: the checks that take a database by name run here, and those with fixed paths or
+# on the RTL run inside the patched copy, whose build folder links the ECO's layout under the 1.1
+# names and the tile's build folder (make results_links).
+start clock_tree_dmma_core_results env BLOCK=dmma_core THREADS=2 DB=$eco/6_final.odb SPEF=$eco/6_final.spef \
+  REPORT=$out/clock_tree_dmma_core_results.rpt $openroad flow/checks/clock_tree.tcl
+start vt_share_dmma_core_results env BLOCK=dmma_core THREADS=1 DB=$eco/6_final.odb REPORT=$out/vt_share_dmma_core_results.rpt \
+  $openroad flow/checks/vt_share.tcl
+start channels_dmma_core_results env BLOCK=dmma_core THREADS=1 DB=$eco/6_final.odb REPORT=$out/channels_dmma_core_results.rpt \
+  $openroad flow/checks/channels.tcl
+# the ECO's abstract keeps every pin of release 1.1, and the comparison fails on a pin moved by a
+# track or a layer
+start lef_pins_faults env OUT=$out/lef_pins_faults bash tests/cases/lef_pins_faults.sh
+inside_copy() {
+  cd $eco/src && env "$@"
+}
+here=$PWD
+start scan_sim_dmma_core_results inside_copy BLOCK=dmma_core SCAN_OUT=$here/$out/scan_dmma_core_results bash flow/scan/shift_sim.sh
+start xcheck_dmma_core_results inside_copy BUILD=$here/$out/xcheck_dmma_core_results bash tests/xcheck/run.sh
+start gating_netlist_dmma_core_results inside_copy NETLIST=1 GATING_OUT=$here/$out/gating_netlist_dmma_core_results JOBS=2 \
+  bash tests/gating/run.sh
+start gating_faults_dmma_core_results inside_copy FAULTS=1 GATING_OUT=$here/$out/gating_faults_dmma_core_results JOBS=2 \
+  bash tests/gating/run.sh
+start idle_power_dmma_core_results inside_copy POWER_CORE_OUT=$here/$out/power_core_dmma_core_results \
+  bash flow/power/idle_power_core.sh
+
+# the top's runs need the tile's own run to have passed first
 wait "${pids[0]}"
 tile_status=$?
 start signoff_dmma_core verdict dmma_core
+start signoff_dmma_core_results verdict dmma_core_results
 
 passed=0
 failed=0
