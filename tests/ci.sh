@@ -36,6 +36,12 @@ core_early() {
     verdict "$logs/core_early" run signoff/dmma_core.toml --early build/dmma_core/1_synth.v -j 2 --out build/signoff/ci_core_early
 }
 
+# release 1.2: the patched copy's model, four-state reset and function checks; no layout
+results_function() {
+  verdict "$logs/results_function" run signoff/dmma_core_results.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/ci_results
+}
+
 start model python3 -m pytest -q model
 start tile_unit env TILE_BUILD=build/ci/tile_unit bash tests/tile/run.sh
 start xcheck env BUILD=build/ci/xcheck bash tests/xcheck/run.sh
@@ -44,6 +50,14 @@ start core_function verdict "$logs/core_function" run signoff/dmma_core.toml --o
 start tile_function verdict "$logs/tile_function" run signoff/dmma_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tile
 start tile_flow tile_flow
 start core_early core_early
+make results_copy > "$logs/results_copy.make" 2>&1
+copy_status=$?
+start results_copy eval "cat $logs/results_copy.make; exit $copy_status"
+if [ $copy_status -eq 0 ]; then
+  start results_model python3 -m pytest -q -p no:cacheprovider build/dmma_core_results/src/model
+  start results_xcheck env BUILD=$PWD/build/ci/results_xcheck bash build/dmma_core_results/src/tests/xcheck/run.sh
+  start results_function results_function
+fi
 
 passed=0
 failed=0
