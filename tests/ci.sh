@@ -36,7 +36,9 @@ core_early() {
     verdict "$logs/core_early" run signoff/dmma_core.toml --early build/dmma_core/1_synth.v -j 2 --out build/signoff/ci_core_early
 }
 
-# release 1.2: the patched copy's model, four-state reset and function checks; no layout
+# Release 1.2: the ECO's configuration repeats the 1.1 core's modes, ports, macros and exceptions,
+# and the patched copy gets its model tests, four-state reset check and function checks. None of
+# them needs a layout.
 results_function() {
   verdict "$logs/results_function" run signoff/dmma_core_results.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_results
@@ -50,6 +52,7 @@ start core_function verdict "$logs/core_function" run signoff/dmma_core.toml --o
 start tile_function verdict "$logs/tile_function" run signoff/dmma_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tile
 start tile_flow tile_flow
 start core_early core_early
+start results_config python3 flow/patched/same_tables.py signoff/dmma_core.toml signoff/dmma_core_results.toml
 make results_copy > "$logs/results_copy.make" 2>&1
 copy_status=$?
 start results_copy eval "cat $logs/results_copy.make; exit $copy_status"

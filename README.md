@@ -117,10 +117,12 @@ the gating testbench on the RTL (tests/gating/run.sh),
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 tile flow through global placement with its constraint, supply and macro
 checks and the floorplan check, and `signoff run --early` on both levels.
-For release 1.2 it also makes the patched copy (`make results_copy`, below)
-and runs the copy's model tests, its four-state reset check and
-`signoff run signoff/dmma_core_results.toml --only
-lock,design,bench,coverage,mutants`, which needs no layout.
+For release 1.2 it also checks that signoff/dmma_core_results.toml repeats
+the 1.1 core's modes, port budgets, macros, `[[inserted]]`, `[[allow]]` and
+`[[crossing]]` entries (flow/patched/same_tables.py), makes the patched
+copy (`make results_copy`, below) and runs the copy's model tests, its
+four-state reset check and `signoff run signoff/dmma_core_results.toml
+--only lock,design,bench,coverage,mutants`, none of which needs a layout.
 
 The flow runs by stage, each saving a database under build/BLOCK and
 rerunning only when the content of its inputs changes:
