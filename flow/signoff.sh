@@ -60,13 +60,9 @@ flat() {
 for mode in func shift; do
   for corner in SS FF; do
     start flat_${mode}_$corner flat $mode $corner flat_${mode}_$corner
-    start flat_${mode}_${corner}_dmma_core_results flat $mode $corner flat_${mode}_${corner}_dmma_core_results \
-      CORE_NETLIST=$eco/6_final.v CORE_SPEF=$eco/6_final.spef
   done
 done
 start views_vs_flat env OUT=$out/views_vs_flat THREADS=2 bash flow/sta/views_vs_flat.sh
-start views_vs_flat_dmma_core_results env OUT=$out/views_vs_flat_dmma_core_results THREADS=2 BLOCKS=dmma_core \
-  CORE_VIEWS=$eco/views CORE_NETLIST=$eco/6_final.v CORE_SPEF=$eco/6_final.spef bash flow/sta/views_vs_flat.sh
 
 start scan_sim_dmma_tile env BLOCK=dmma_tile SCAN_OUT=$out/scan_dmma_tile bash flow/scan/shift_sim.sh
 start scan_sim_dmma_core env BLOCK=dmma_core SCAN_OUT=$out/scan_dmma_core bash flow/scan/shift_sim.sh
@@ -77,6 +73,29 @@ start gating_faults env FAULTS=1 GATING_OUT=$out/gating_faults JOBS=2 bash tests
 start idle_power bash flow/power/idle_power.sh
 start idle_power_dmma_core env POWER_CORE_OUT=$out/power_core bash flow/power/idle_power_core.sh
 
+# the top's runs need the tile's own run to have passed first
+statuses=()
+wait "${pids[0]}"
+statuses[0]=$?
+start signoff_dmma_core verdict dmma_core
+start signoff_dmma_core_results verdict dmma_core_results
+
+# own checks started so far, while the sign-off runs go on
+settle() {
+  local index
+  for index in "${!pids[@]}"; do
+    if [ -z "${statuses[$index]:-}" ] && [[ ${names[$index]} != signoff_* ]]; then
+      wait "${pids[$index]}"
+      statuses[$index]=$?
+    fi
+  done
+}
+
+# The ECO's own checks run after those of release 1.1, its timing first and then its simulations.
+# Started together with the 1.1 checks and the sign-off runs, they ran a 47 GB machine out of
+# memory, and flat timing was killed.
+settle
+
 # The ECO's layout: the checks that take a database by name run here, and those with fixed paths or
 # on the RTL run inside the patched copy, whose build folder links the ECO's layout under the 1.1
 # names and the tile's build folder (make results_links).
@@ -86,9 +105,19 @@ start vt_share_dmma_core_results env BLOCK=dmma_core THREADS=1 DB=$eco/6_final.o
   $openroad flow/checks/vt_share.tcl
 start channels_dmma_core_results env BLOCK=dmma_core THREADS=1 DB=$eco/6_final.odb REPORT=$out/channels_dmma_core_results.rpt \
   $openroad flow/checks/channels.tcl
+for mode in func shift; do
+  for corner in SS FF; do
+    start flat_${mode}_${corner}_dmma_core_results flat $mode $corner flat_${mode}_${corner}_dmma_core_results \
+      CORE_NETLIST=$eco/6_final.v CORE_SPEF=$eco/6_final.spef
+  done
+done
+start views_vs_flat_dmma_core_results env OUT=$out/views_vs_flat_dmma_core_results THREADS=2 BLOCKS=dmma_core \
+  CORE_VIEWS=$eco/views CORE_NETLIST=$eco/6_final.v CORE_SPEF=$eco/6_final.spef bash flow/sta/views_vs_flat.sh
 # the ECO's abstract keeps every pin of release 1.1, and the comparison fails on a pin moved by a
 # track or a layer
 start lef_pins_faults env OUT=$out/lef_pins_faults bash tests/cases/lef_pins_faults.sh
+settle
+
 inside_copy() {
   cd $eco/src && env "$@"
 }
@@ -102,22 +131,14 @@ start gating_faults_dmma_core_results inside_copy FAULTS=1 GATING_OUT=$here/$out
 start idle_power_dmma_core_results inside_copy POWER_CORE_OUT=$here/$out/power_core_dmma_core_results \
   bash flow/power/idle_power_core.sh
 
-# the top's runs need the tile's own run to have passed first
-wait "${pids[0]}"
-tile_status=$?
-start signoff_dmma_core verdict dmma_core
-start signoff_dmma_core_results verdict dmma_core_results
-
 passed=0
 failed=0
 for index in "${!pids[@]}"; do
-  if [ "$index" -eq 0 ]; then
-    status=$tile_status
-  else
+  if [ -z "${statuses[$index]:-}" ]; then
     wait "${pids[$index]}"
-    status=$?
+    statuses[$index]=$?
   fi
-  if [ "$status" -eq 0 ]; then
+  if [ "${statuses[$index]}" -eq 0 ]; then
     passed=$((passed + 1))
     echo "pass  ${names[$index]}"
   else
