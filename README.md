@@ -215,7 +215,9 @@ SLVT share and channels on its database, flat timing and views_vs_flat
 with its netlist, SPEF and views, and the scan shift simulation, the
 four-state reset check and the gating testbench (final netlists and fault
 patches) and the core's idle power inside the patched copy, on its RTL
-and testbench. The ECO's abstract must keep every pin of release 1.1, and
+and testbench. These start once the 1.1 checks are done, the timing checks
+first and the simulations after them, because all of them side by side
+with the sign-off runs ran a 47 GB machine out of memory. The ECO's abstract must keep every pin of release 1.1, and
 the comparison must fail on copies with one pin moved by a track or a
 layer (tests/cases/lef_pins_faults.sh). It exits with an error while any
 of them fails; signoff/pending lists what is open.
