@@ -80,11 +80,12 @@ statuses[0]=$?
 start signoff_dmma_core verdict dmma_core
 start signoff_dmma_core_results verdict dmma_core_results
 
-# own checks started so far, while the sign-off runs go on
+# own checks started so far, while the sign-off runs and views_vs_flat, a long series of small
+# sessions, go on
 settle() {
   local index
   for index in "${!pids[@]}"; do
-    if [ -z "${statuses[$index]:-}" ] && [[ ${names[$index]} != signoff_* ]]; then
+    if [ -z "${statuses[$index]:-}" ] && [[ ${names[$index]} != signoff_* && ${names[$index]} != views_vs_flat* ]]; then
       wait "${pids[$index]}"
       statuses[$index]=$?
     fi
