@@ -184,7 +184,7 @@ $(results)/copy.hash: $(results_tree) $(results_patch) FORCE
 $(results)/src/design.json: $(results)/copy.hash
 	rm -rf $(results)/src
 	mkdir -p $(results)/src
-	@echo "tar: $(words $(results_tree)) files of $(sort $(foreach file,$(results_tree),$(firstword $(subst /, ,$(file))))) to $(results)/src"
+	@echo "copying $(words $(results_tree)) files of $(sort $(foreach file,$(results_tree),$(firstword $(subst /, ,$(file))))) to $(results)/src"
 	@tar -cf - $(results_tree) | tar -xmf - -C $(results)/src
 	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(results)/src < $(results_patch) > $(results)/logs/patch.log \
 	  || { cat $(results)/logs/patch.log; echo "$(results_patch) does not apply"; exit 1; }
