@@ -210,7 +210,7 @@ $(results)/1_synth.v: $(results)/synth.hash
 	cat $(results)/src/build/dmma_core/reports/synth_summary.txt
 
 # the ECO on the 1.1 layout, with the 1.1 and the patched netlists
-$(results)/eco.hash: build/dmma_core/6_final.odb build/dmma_core/6_final.spef build/dmma_core/1_synth.v $(results)/1_synth.v \
+$(results)/eco.hash: build/dmma_core/5_eco.odb build/dmma_core/6_final.spef build/dmma_core/1_synth.v $(results)/1_synth.v \
   flow/dmma_core_results/eco.tcl $(results_flow) $(library) $(core_views) $(core_constraints) FORCE
 	$(call hash,$(openroad_version) $(ROUTE_THREADS))
 $(results)/5_eco.odb: $(results)/eco.hash

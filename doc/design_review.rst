@@ -98,6 +98,26 @@ failing case and the fix now in the plan, or in the interface specification wher
      - medium
      - No tile register gate is added. The tile's saving comes from its clock tree, hold cells and threshold voltages.
      - power by unit and clock stage (runs/power-02.rst) and the tile's rebuilt tree (runs/tile-12.rst)
+   * - R18, the counter's own clock gate stops its reset
+     - After a drained step the count is 8 and ``rst_n`` is held low for its minimum length with no traffic. A gate enabled by the beat pulse alone passes no edge, so the synchronous clear never acts and the first snapshot reads 8; after power-up the count stays unknown until the first beat.
+     - high
+     - The count has no gate of its own and runs on ``clk`` beside ``STEPS`` and ``COMMANDS``, so its clear acts in every reset cycle. The pulse registers are cleared by the core's synchronized reset.
+     - patched bench run test=reset_core,seed=4 (``rst_n`` after a drained step with no traffic, and five resets in mid-drain, each followed by a read of ``RESULTS``), the four-state reset check with ``RESULTS`` read after reset (6 checks, fails on a copy whose count has no reset)
+   * - R19, BUSY reads 0 while RESULTS is still short
+     - The last beats of a drained step leave at edges e-2 to e; after e the gather is empty, so a snapshot at e+1 holds BUSY 0 with ``RESULTS`` short, and the shadow keeps it for a handshake round.
+     - medium
+     - BUSY in the snapshot also covers both beat pulse registers; the core gate's enable leaves them out, since it stays open eight edges after the last beat. The specification states that a snapshot with BUSY 0 counts every beat sent.
+     - patched bench runs test=chain, test=stall,seed=2 and test=ahb (tight STATUS and ``RESULTS`` polls after drained steps with ``res_ready`` stalls; in test=ahb a ``hresetn`` pulse around the last beat so that the first snapshot falls on each edge after it)
+   * - R20, the frozen clock tree rejects the new clock cells
+     - Adding 32 snapshot, 32 shadow and 32 count registers passes 16 pins on some leaves, and a frozen list that names only removed cells and new sinks fails on the added leaves.
+     - medium
+     - ``except`` names each new clock sink and each added leaf with its reason; no clock gate is added.
+     - frozen check of signoff/dmma_core_results.toml in ``make signoff``; added leaves with their arrivals in runs/eco-01.rst
+   * - R21, ECO goals from the logic estimate alone cannot be met
+     - About 100 new registers at the 1.1 rate of 0.86 hold cells each and the repeaters of the 450 um pulse path come on top of the logic; the 1.1 ECO route also routed every signal net again after DRT-1231 and left resized start cells free in detailed placement.
+     - medium
+     - The estimate counts hold cells and repeaters. Start cells stay locked in every legalization and are not touched by the repairs. After DRT-1231 only the nets named are routed again, and five such rounds end the stage with an error (FLW-1021).
+     - estimate beside the ``[frozen]`` figures in runs/eco-01.rst; goals of signoff/dmma_core_results.toml
 
 Results
 -------

@@ -586,17 +586,24 @@ utl::info FLW 1014 "[llength $new_registers] registers on their clock groups, [l
 # --- scan ----------------------------------------------------------------------------------------------
 # The new registers of a clock port share its chains so that their lengths stay within one register
 # of each other. A register goes in ahead of a flop of a chain with room, preferring one on its own
-# clock leaf, then the nearest: it takes that flop's scan input net and drives its scan input, and
+# clock leaf, then the one whose own place and its predecessor's lie nearest, so that the chain's step
+# that it splits is short: it takes that flop's scan input net and drives its scan input, and
 # its scan enable is that flop's. A chain's first flop is not taken, since hold repair cannot buffer a
 # scan input port's net for a new load alone.
 set chain_of {}
 set chain_length {}
 set chain_first {}
+set chain_previous {}
 foreach {clock chains} $eco_chains {
   foreach chain $chains {
     lassign [chain_members $chain] source members end_buffer
     dict set chain_length $chain [llength $members]
     dict set chain_first [lindex $members 0] 1
+    set previous ""
+    foreach flop $members {
+      dict set chain_previous $flop $previous
+      set previous $flop
+    }
     foreach flop $members {
       dict set chain_of $flop $chain
     }
@@ -642,7 +649,9 @@ foreach {clock chains} $eco_chains {
       }
       set flop_leaf [[$flop findITerm CLK] getNet]
       set tier [expr {$flop_leaf eq $leaf ? 0 : [leaf_input $flop_leaf] eq [leaf_input $leaf] ? 1 : 2}]
-      set key [list $tier [distance $here [pin_point [$flop findITerm CLK]]]]
+      set previous [dict get $chain_previous $flop]
+      set key [list $tier [expr {[distance $here [pin_point [$flop findITerm CLK]]] +
+        [distance $here [pin_point [$previous findITerm CLK]]]}]]
       if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
           ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
         set best $flop
@@ -652,6 +661,7 @@ foreach {clock chains} $eco_chains {
     if {$best eq ""} {
       utl::error FLW 1016 "no chain of $clock has room for [$register getName]"
     }
+    set previous_of_best [dict get $chain_previous $best]
     set scan_input [$best findITerm SI]
     set net [$scan_input getNet]
     $scan_input disconnect
@@ -662,6 +672,8 @@ foreach {clock chains} $eco_chains {
     touch [[$best findITerm SE] getNet]
     set chain [dict get $chain_of $best]
     dict set chain_of $register $chain
+    dict set chain_previous $best $register
+    dict set chain_previous $register $previous_of_best
     dict incr chain_length $chain
     incr inserted
   }
