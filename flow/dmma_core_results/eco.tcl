@@ -585,97 +585,99 @@ utl::info FLW 1014 "[llength $new_registers] registers on their clock groups, [l
 
 # --- scan ----------------------------------------------------------------------------------------------
 # The new registers of a clock port share its chains so that their lengths stay within one register
-# of each other. A register goes in ahead of a flop of a chain with room, preferring one on its own
-# clock leaf, then the one whose own place and its predecessor's lie nearest, so that the chain's step
-# that it splits is short: it takes that flop's scan input net and drives its scan input, and
-# its scan enable is that flop's. A chain's first flop is not taken, since hold repair cannot buffer a
-# scan input port's net for a new load alone.
-set chain_of {}
+# of each other. They are chained among themselves, in order of their clock leaf and then of x, and
+# cut into one segment for each chain, so that a chain of the start is opened at one place only. A
+# segment goes in ahead of the flop of its chain whose own place and its predecessor's lie nearest
+# to the segment's ends: its first register takes that flop's scan input net and its last drives that
+# flop's scan input. Every register of the segment takes that flop's scan enable. A chain's first flop
+# is not taken, since hold repair cannot buffer a scan input port's net for a new load alone.
 set chain_length {}
-set chain_first {}
-set chain_previous {}
+set chain_members {}
 foreach {clock chains} $eco_chains {
   foreach chain $chains {
     lassign [chain_members $chain] source members end_buffer
     dict set chain_length $chain [llength $members]
-    dict set chain_first [lindex $members 0] 1
-    set previous ""
-    foreach flop $members {
-      dict set chain_previous $flop $previous
-      set previous $flop
-    }
-    foreach flop $members {
-      dict set chain_of $flop $chain
-    }
+    dict set chain_members $chain $members
   }
 }
+
 # the net above a clock leaf: leaves on one net arrive together
-set leaf_inputs {}
 proc leaf_input {net} {
-  global leaf_inputs
-  if {![dict exists $leaf_inputs $net]} {
-    set driver [leaf_driver $net]
-    dict set leaf_inputs $net [expr {$driver eq "NULL" || [$driver findITerm A] eq "NULL" ? "" : [[$driver findITerm A] getNet]}]
-  }
-  return [dict get $leaf_inputs $net]
+  set driver [leaf_driver $net]
+  expr {$driver eq "NULL" || [$driver findITerm A] eq "NULL" ? "" : [[$driver findITerm A] getNet]}
 }
-set inserted 0
+
+set segments_inserted 0
 foreach {clock chains} $eco_chains {
   set registers [lmap register $new_registers {
     expr {[clock_root [$register findITerm CLK]] eq $clock ? $register : [continue]}
   }]
   set total [expr {[llength $registers] + [tcl::mathop::+ {*}[lmap chain $chains {dict get $chain_length $chain}]]}]
-  set target {}
+  set room {}
   set sorted [lsort -integer -stride 2 -index 1 [concat {*}[lmap chain $chains {list $chain [dict get $chain_length $chain]}]]]
   set index 0
   foreach {chain length} $sorted {
-    dict set target $chain [expr {$total / [llength $chains] + ([llength $chains] - $index <= $total % [llength $chains])}]
-    incr index
-  }
-  foreach chain $chains {
-    if {[dict get $target $chain] < [dict get $chain_length $chain]} {
+    set target [expr {$total / [llength $chains] + ([llength $chains] - $index <= $total % [llength $chains])}]
+    if {$target < $length} {
       utl::error FLW 1015 "chain $chain already holds more flops than its share"
     }
+    dict set room $chain [expr {$target - $length}]
+    incr index
   }
-  foreach register $registers {
-    set here [dict get $position $register]
+
+  # the registers in order of leaf and x, cut into pieces of the chains' room
+  set keyed [lmap register $registers {
     set leaf [[$register findITerm CLK] getNet]
+    list [[leaf_input $leaf] getName] [$leaf getName] [lindex [dict get $position $register] 0] $register
+  }]
+  set ordered [lmap entry [lsort -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] {lindex $entry 3}]
+  set sizes [lsort -integer -decreasing [lmap chain $chains {dict get $room $chain}]]
+  set start 0
+  foreach size $sizes {
+    if {!$size} {
+      continue
+    }
+    set segment [lrange $ordered $start [expr {$start + $size - 1}]]
+    incr start $size
+    set first_place [dict get $position [lindex $segment 0]]
+    set last_place [dict get $position [lindex $segment end]]
     set best ""
-    set best_key {}
-    dict for {flop chain} $chain_of {
-      if {$chain ni $chains || [dict get $chain_length $chain] >= [dict get $target $chain] ||
-          [dict exists $chain_first $flop]} {
+    set best_cost 0
+    foreach chain $chains {
+      if {[dict get $room $chain] != $size} {
         continue
       }
-      set flop_leaf [[$flop findITerm CLK] getNet]
-      set tier [expr {$flop_leaf eq $leaf ? 0 : [leaf_input $flop_leaf] eq [leaf_input $leaf] ? 1 : 2}]
-      set previous [dict get $chain_previous $flop]
-      set key [list $tier [expr {[distance $here [pin_point [$flop findITerm CLK]]] +
-        [distance $here [pin_point [$previous findITerm CLK]]]}]]
-      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
-          ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-        set best $flop
-        set best_key $key
+      set members [dict get $chain_members $chain]
+      for {set index 1} {$index < [llength $members]} {incr index} {
+        set flop [lindex $members $index]
+        set previous [lindex $members [expr {$index - 1}]]
+        set cost [expr {[distance $first_place [pin_point [$previous findITerm CLK]]] +
+          [distance $last_place [pin_point [$flop findITerm CLK]]]}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $chain $flop]
+          set best_cost $cost
+        }
       }
     }
     if {$best eq ""} {
-      utl::error FLW 1016 "no chain of $clock has room for [$register getName]"
+      utl::error FLW 1016 "no chain of $clock has room for a segment of $size"
     }
-    set previous_of_best [dict get $chain_previous $best]
-    set scan_input [$best findITerm SI]
+    lassign $best chain flop
+    set scan_input [$flop findITerm SI]
     set net [$scan_input getNet]
     $scan_input disconnect
-    [$register findITerm SI] connect $net
-    $scan_input connect [[$register findITerm QN] getNet]
-    [$register findITerm SE] connect [[$best findITerm SE] getNet]
-    touch $net
-    touch [[$best findITerm SE] getNet]
-    set chain [dict get $chain_of $best]
-    dict set chain_of $register $chain
-    dict set chain_previous $best $register
-    dict set chain_previous $register $previous_of_best
-    dict incr chain_length $chain
-    incr inserted
+    set enable [[$flop findITerm SE] getNet]
+    foreach register $segment {
+      [$register findITerm SI] connect $net
+      [$register findITerm SE] connect $enable
+      set net [[$register findITerm QN] getNet]
+    }
+    $scan_input connect $net
+    touch $enable
+    dict set room $chain 0
+    incr segments_inserted
+    utl::info FLW 1037 [format "%d new registers ahead of %s in chain %d, %.1f um from the segment's ends" \
+      $size [$flop getName] $chain [expr {double($best_cost) / $dbu}]]
   }
 }
 # scan enables of the new registers, at two loads already, since the enable nets run near their limit
