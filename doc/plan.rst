@@ -553,6 +553,44 @@ macro grids on M5 and M6 over each SRAM. For static IR analysis the supply
 is fed at points on the M9 straps about 50 um apart, standing in for the SM
 grid, and not along the whole straps.
 
+Release 1.2: the RESULTS counter
+--------------------------------
+
+``RESULTS`` counts result beats for the driver, which reconciles the beats
+it took with the steps it drained. It is added as a functional ECO on the
+routed core of release 1.1 (core-16d); ``dmma_tile`` and its views are
+those of tile-12. The RTL, bench and case changes live in
+eco/results_count.patch, which ``make results`` applies to a copy of the
+sources in build/dmma_core_results/src, and the layout change is the
+scripted stage flow/dmma_core_results/eco.tcl on the 1.1 routed database.
+The rest of this plan and the 1.1 scripts describe release 1.1, which
+``make`` still builds.
+
+The gather registers a beat pulse, ``res_valid`` and ``res_ready`` both
+high at an edge, in ``u_gather.result_beat``. One register,
+``result_beat_stage``, carries it across the die on the gated core clock,
+and the status unit adds it to a 32-bit count on ``clk`` beside ``STEPS``
+and ``COMMANDS``, with no clock gate of its own, so that its synchronous
+clear acts in every reset cycle. A beat is counted at the second edge after
+its transfer. The register across the die keeps each hop near 250 um,
+about a fifth of the cycle at SS with repeaters. Both pulse registers are
+cleared by the synchronized core reset, so a beat taken as ``rst_n``
+asserts is dropped with the count. BUSY in the snapshot is the core's busy
+term ORed with both pulse registers, and the core gate's enable keeps the
+busy term alone, since it stays open eight edges after the last beat, which
+flushes the two pulse registers. The snapshot and the shadow grow from 70
+to 102 bits, with ``RESULTS`` in the top 32 so that the 1.1 bits keep their
+places, and the read multiplexer gains word 5. The crossing keeps its
+scheme and bound.
+
+The ECO adds 98 registers and, with the copied cones, hold cells and
+buffers, 436 cells, and removes the 88 gates of the old read multiplexer
+and busy term. New registers hang on leaves of their own clock groups, six
+leaf buffers are added beside full leaves, and the new registers join the
+chains of their clock as one segment a chain: chains 32 to 38 hold 619 or
+620 flops and chain 39 holds 145. Every 1.1 target applies to the ECO's
+layout at the same corners and modes (runs/eco-01.rst).
+
 Implementation status
 ---------------------
 
