@@ -166,7 +166,7 @@ these steps, each again only when the content of its inputs changes:
 | copy of rtl, tb, tests, model, flow, constraints and design.json, with the patch applied (a hunk that fails stops make) | `make results_copy` | src/ |
 | the sign-off's design file: sources, bench, cases and model in src/, specification and flow the repository's, `+cases=` on every bench run (flow/patched/design_json.py) | `make results_copy` | design.json |
 | synthesis of the copy by the 1.1 script | `make synth BLOCK=dmma_core_results` | 1_synth.v |
-| ECO on the 1.1 layout, from build/dmma_core/6_final.odb and .spef and both netlists (flow/dmma_core_results/eco.tcl, 8 threads) | `make eco BLOCK=dmma_core_results` | 5_eco.odb, reports/ |
+| ECO on the 1.1 layout, from the routed build/dmma_core/5_eco.odb, the extraction build/dmma_core/6_final.spef and both netlists (flow/dmma_core_results/eco.tcl, 8 threads) | `make eco BLOCK=dmma_core_results` | 5_eco.odb, reports/ |
 | final stage (flow/dmma_core_results/final.tcl), GDS with the tile's, picture, flat timing views named `dmma_core` | `make final BLOCK=dmma_core_results` | 6_final.odb, .def, .v, _pg.v, .spef, .gds, .png, views/ |
 
 The final step also links the ECO's layout into src/build/dmma_core under
