@@ -9,6 +9,16 @@ specification. This manual describes the views that the chip-level team
 receives, how they were made, and what the core expects from its
 surroundings.
 
+From release 1.2, ``make handoff`` ships the core's views from the
+functional ECO that adds ``RESULTS`` (build/dmma_core_results, run
+clean-1.2, runs/eco-01.rst) with the tile's views of release 1.1. The
+manifest names the release, the patch and its checksum, and the package is
+not written when a pin of the ECO's abstract differs from the 1.1 abstract
+(flow/patched/lef_pins.py). The ECO keeps the outline, pins and every 1.1
+cell in place; its timing figures are in the release notes. Release 1.2 is
+not signed off (release notes, Release 1.2), and ``make handoff`` was not
+run on it.
+
 Unless a figure names another run, the figures below are of run core-16d
 for the core and run tile-12 for the tile, both judged in one ``make
 signoff`` at commit 1459bbf, whose records are in runs/.

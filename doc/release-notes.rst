@@ -1,6 +1,39 @@
 Bisoke-DMMA release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the ``RESULTS`` register at 0x014, the count of result
+beats, read with ``STATUS``, ``STEPS`` and ``COMMANDS`` from one snapshot
+(interface specification, AHB-Lite registers). It is a functional ECO on
+the routed core of release 1.1: eco/results_count.patch changes the RTL,
+model, bench and cases in a copy of the sources, and
+flow/dmma_core_results/eco.tcl adds the new registers and cones to the
+routed 1.1 database with every 1.1 cell in place (runs/eco-01.rst). The
+tile is that of release 1.1.
+
+Release 1.2 is not signed off. In ``make signoff`` on a fresh clone whose
+build folder started empty (run clean-1.2, commit e640aaa), the tile and
+the 1.1 core are SIGNOFF PASS with 27 and 29 checks, and the ECO is SIGNOFF
+OPEN with 29 checks passed, its frozen and equivalence checks among them.
+Open items of 1.2:
+
+- The ECO's own goal on ``nets_rerouted``: 671 against at most 600. The
+  estimate behind the goal counted the 1.1 nets whose pins change, about
+  300, while the figure also counts every new and every removed net.
+- The scan shift simulation on the ECO's netlist passes 38 of 40 chains.
+  Chains 32 and 36 hold 619 and 620 flops, and the check expects the
+  spare flop on chain 32; with those two lengths swapped the same
+  simulation passes all 40.
+- ``make release`` was not run on the ECO.
+
+Figures of the ECO against core-16d: setup +84.1 ps at SS (+121.0), hold
++5.3 ps at FF (+6.7), insertion 593.8 ps and skew 86.3 ps at SS (583.4 and
+75.9), power 134.5 mW at TT (134.4), idle 1.993 mW at SS (1.938), IR drop
+1.30%. The ECO adds 438 cells and removes 88, and moves or resizes none of
+the 1.1 cells.
+
 Release 1.1
 -----------
 

@@ -123,3 +123,97 @@ next run:
   flops whose other loads are start cells; chain starts are no longer taken,
   and after routing the kit's hold cells go in front of the pins directly.
 - One run was killed by the kernel when the machine ran out of memory.
+
+Sign-off of eco-01b from an empty build folder (clean-1.2)
+----------------------------------------------------------
+
+A fresh clone whose build folder started empty built the tile and the 1.1
+core (``make BLOCK=dmma_tile final`` and ``make BLOCK=dmma_core final`` at
+9e45629): their final netlists, the core's routed database and the tile's
+views are byte for byte those of tile-12 and core-16d. ``make signoff`` at
+e640aaa then ran the ECO and every check. The ECO of this build added 438
+cells where the development build of the same commit added 436; its hold
+rounds found 9 misses on the first extraction against 10, so the repair
+rounds are not exactly repeatable between runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS dmma_tile: 27 passed
+   SIGNOFF PASS dmma_core: 29 passed
+   PASS  frozen       6 of 6 items passed
+           note: placement: frozen.except allows 88 changes
+           note: clock_tree: frozen.except allows 104 changes
+   PASS  equiv        6 of 6 items passed
+   OPEN  goals        6 of 7 items passed
+           fail nets_rerouted: 671 (at most 600)
+   SIGNOFF OPEN dmma_core_results (not signed off): 29 passed; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - core-16d (1.1)
+     - clean-1.2 (ECO)
+   * - setup slack at SS, with the tile views
+     - +121.0 ps
+     - +84.1 ps
+   * - hold slack at FF, TT, SS
+     - +6.7, +15.1, +21.0 ps
+     - +5.3, +11.5, +22.4 ps
+   * - flat timing of both levels, setup at SS and hold at FF
+     - +38.3 ps, +6.7 ps
+     - +38.3 ps, +5.3 ps
+   * - ``clk`` insertion and skew at SS
+     - 583.4 ps, 75.9 ps
+     - 593.8 ps, 86.3 ps
+   * - clock slew at TT (sign-off)
+     - 30.9 ps
+     - 32.6 ps
+   * - power on the workload at TT
+     - 134.4 mW
+     - 134.5 mW
+   * - idle standard-cell power at SS (core and tiles)
+     - 1.938 mW
+     - 1.993 mW
+   * - static IR drop
+     - 1.30%
+     - 1.30%
+   * - standard-cell area
+     - 2,760.1 um2
+     - 2,819.1 um2
+
+The latest ``clk`` sink is ``u_status.snapshot[70]`` at 593.8 ps, under a
+leaf added beside the snapshot gate's copy (flow/checks/eco_clock_cells.tcl
+on this build):
+
+.. code-block:: text
+
+   eco_results_leaf_0 sinks 16 arrival 141.9 ps  beside eco_results_leaf_1 138.3, ..._split_1_leaf_3 141.6
+   eco_results_leaf_1 sinks  9 arrival 138.3 ps  beside ..._split_1_leaf_0 137.4
+   eco_results_leaf_2 sinks 16 arrival 603.4 ps  beside eco_results_leaf_3 596.5, clkbuf_clk_leaf_7 603.8
+   eco_results_leaf_3 sinks  5 arrival 596.5 ps  beside clkbuf_clk_leaf_7 603.8
+   eco_results_leaf_4 sinks 16 arrival 613.4 ps  beside ..._split_1_leaf_3 614.8, ..._split_1_leaf_0 608.7
+   eco_results_leaf_5 sinks  9 arrival 610.5 ps  beside ..._split_1_leaf_1 607.8
+   66 new registers of clk: clock arrival 574.2 to 623.5 ps at SS
+   32 new registers of hclk: clock arrival 139.2 to 143.0 ps at SS
+
+Leaf arrivals are taken at the buffer outputs; the clock tree check reads
+the arrivals at the register pins, from which its 593.8 ps latest sink
+comes (the two scripts differ in derates). Leaves 0 and 1 are ``hclk``.
+
+Own checks on the ECO's layout: clock tree, SLVT share, channels, flat
+timing in ``func`` and ``shift`` at SS and FF, the four-state reset check
+(6 of 6), the gating testbench on the final netlist (4 of 4) and with its
+8 fault patches, and the idle power pass. The scan shift simulation passes
+38 of 40 chains: chains 32 and 36 hold 619 and 620 flops, and
+flow/scan/netlist.tcl expects the spare flop of ``clk`` on the
+lowest-numbered chain. The same compiled simulation run once with those
+two lengths swapped passed all 40. Both misses stand in signoff/pending,
+and ``make release`` was not run on the ECO.
+
+The layout picture of this build is runs/dmma_core_results_final.png
+(flow/layout_image.py, as for the core).
+
+What was not done: a third routed attempt on ``nets_rerouted``, the
+release run, and a repeat of the ECO to measure how far its figures move
+between runs.

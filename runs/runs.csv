@@ -44,3 +44,6 @@ core-16b,dmma_core,route,,,,,,,"4e7e7c7: enable registered beside the gate (tile
 core-16c,dmma_core,final,134.0,0.0,3.9,0,0,,"8854dcc: core gate and SRAM gates, tile-12, ECO hold fallback; insertion 583.6 ps, skew 76.2 ps at SS; 3,646 hold buffers; make signoff: SIGNOFF FAIL on hold at FF, -8.9 ps on ld_data (port budgets read before the extracted wires in the ECO); power 134.4 mW"
 core-16d,dmma_core,final,121.0,0.0,6.7,0,0,2760.1,"1459bbf (make signoff, tile-12): SIGNOFF PASS (29), tile PASS (27), 22 of 23 own checks pass (views_vs_flat fails on five u_tile_0 pins, pending); power 134.4 mW at TT; idle 1.938 mW at SS; insertion 583.4 ps, skew 75.9 ps at SS; 3,786 hold buffers; flat setup +38.3 ps SS, hold +6.7 ps FF"
 clean-1.1,dmma_core,final,121.0,0.0,6.7,0,0,2760.1,"1501b71 make handoff from an empty build folder on a fresh clone (79.8 min, THREADS 4, ROUTE_THREADS 8): tile-12 and core-16d rebuilt byte for byte but SPEF dates, GDS time stamps and the order of two scan_en arcs in the core's SS and FF models; make signoff at 6642450 on that build: SIGNOFF PASS (tile 27, core 29), 23 of 23 own checks, signoff.csv unchanged (41.1 min); make release: SIGNOFF PASS (28, 30)"
+eco-01a,dmma_core_results,final,79.8,0.0,3.4,0,0,,"a6140c3: RESULTS ECO on core-16d, each new register stitched into a chain on its own; 441 cells added, 88 removed, 0 moved; sign-off frozen check with the except list and goals: nets_rerouted 683 against 600 (figures of the flow's own report after the ECO stage)"
+eco-01b,dmma_core_results,final,85.1,0.0,4.5,0,0,,"f8b461e: new registers stitched as one segment a chain; 436 added, 88 removed, 0 moved; nets_rerouted 668 (frozen and goals only); flow's own report after the ECO stage"
+clean-1.2,dmma_core_results,final,84.1,0.0,5.3,0,0,2819.1,"e640aaa make signoff on a fresh clone from an empty build folder: tile PASS (27), 1.1 core PASS (29), ECO OPEN (29 passed; nets_rerouted 671 against 600); 438 added, 88 removed; insertion 593.8 ps, skew 86.3 ps at SS; power 134.5 mW at TT; idle 1.993 mW at SS; IR 1.30%; flat setup +38.3 ps SS, hold +5.3 ps FF; scan shift 38 of 40 chains (32 and 36 one flop off the check's expected lengths)"

@@ -22,6 +22,42 @@ version of the script (runs/tile-02.rst).
 
 ## Status
 
+Release 1.2 adds the `RESULTS` register (0x014, the count of result beats)
+as a functional ECO on the routed 1.1 core (runs/eco-01.rst; doc/plan.rst,
+Release 1.2). The tile is that of release 1.1. **Release 1.2 is not signed
+off.** In one `make signoff` on a fresh clone whose build folder started
+empty (run clean-1.2, commit e640aaa), the tile and the 1.1 core are
+SIGNOFF PASS with 27 and 29 checks, and the ECO, `signoff run
+signoff/dmma_core_results.toml`, is SIGNOFF OPEN: 29 checks pass, its
+frozen check among them, and its own goal on `nets_rerouted` fails with
+671 nets against at most 600 (signoff/pending). Of the project's own
+checks on the ECO's layout the scan shift simulation fails on chains 32
+and 36: the ECO gives the spare new register of `clk` to chain 36 and the
+check expects it on chain 32 (signoff/pending). `make release` was not run
+on the ECO, since nothing may be open there.
+
+| target (release 1.2, ECO) | specification | measured | run | commit |
+|---|---|---|---|---|
+| RESULTS against the bench's own count | exact | every bench run passes on the patched copy (15 items), gate-level runs 22 of 22; the runs fail on the 1.1 RTL | eco-01b, clean-1.2 | e640aaa |
+| coverage, mutants | 90%, 85% / 70% | lines 100%, branches 98.5%; mutants 93.3% / 85.0% | clean-1.2 | e640aaa |
+| equivalence with the patched netlist | pass | pass | clean-1.2 | e640aaa |
+| frozen 1.1 layout | ports, pins, outline, placement and clock tree kept | pass: 0 cells moved or resized; 88 removed and 98 new clock sinks and 6 added leaves, each listed | clean-1.2 | e640aaa |
+| ECO goals | added 600, removed 150, moved 0, rerouted 600 at most | 438, 88, 0, **671** | clean-1.2 | e640aaa |
+| setup slack at SS | not negative | +84.1 ps with the tile views, +38.3 ps flat | clean-1.2 | e640aaa |
+| hold slack | not negative | +5.3 ps at FF, +11.5 ps at TT, +22.4 ps at SS; flat +5.3 ps at FF | clean-1.2 | e640aaa |
+| core insertion and skew | 595 ps, 100 ps | 593.8 ps, 86.3 ps at SS (59.4 ps at TT, 56.3 ps at FF); the added leaves arrive within 7.3 ps of the leaves beside them | clean-1.2 | e640aaa |
+| clock slew | 60 ps at TT | 32.6 ps | clean-1.2 | e640aaa |
+| power on the workload | 148.0 mW at TT | 134.5 mW | clean-1.2 | e640aaa |
+| idle standard-cell power | 4.4 mW at SS | 1.993 mW (1.230 mW at TT) | clean-1.2 | e640aaa |
+| static IR drop | 2% | 1.30% | clean-1.2 | e640aaa |
+| DRC, LVS, routing | clean | 0 DRC and 0 router violations, LVS passes | clean-1.2 | e640aaa |
+| views against flat timing | within 10 ps | see runs/eco-01.rst | clean-1.2 | e640aaa |
+| scan chains | balanced, every chain shifts | 7 x 619 or 620 and 1 x 145; **38 of 40 pass**, chains 32 and 36 fail on the check's expected lengths | clean-1.2 | e640aaa |
+| four-state reset | no X after reset | 6 of 6 (`RESULTS` reads 0) | clean-1.2 | e640aaa |
+| gating testbench | passes, fails on each fault patch | 4 of 4 on the final netlist, 8 of 8 faults seen | clean-1.2 | e640aaa |
+
+The rest of this section and the table below are release 1.1.
+
 Release 1.1 adds clock gating for power. A gate at the core's clock root
 stops the top's registers, the eight tiles and the ten SRAMs while the core
 is idle, each SRAM has a gate of its own that passes only the edges at
