@@ -392,8 +392,9 @@ ignored.
 ``STATUS``, ``STEPS``, ``COMMANDS`` and ``RESULTS`` are snapshots of
 ``clk``-domain state, refreshed continuously by a request and acknowledge
 handshake. ``BUSY`` is 1 while an accepted command has not finished or a
-result beat has not been taken. ``ENABLED`` is ``CTRL.ENABLE`` as seen in the ``clk`` domain. An MMA is
-counted in ``STEPS`` once its last operand is issued to the tiles. ``ERROR``
+result beat has not been taken. ``ENABLED`` is ``CTRL.ENABLE`` as seen in
+the ``clk`` domain. An MMA is counted in ``STEPS`` once its last operand is
+issued to the tiles. ``ERROR``
 sets when the failing command is decoded and stays set until reset or
 ``CLEAR_ERROR``.
 
@@ -436,13 +437,14 @@ run during either reset.
        tile pipelines and B queues are emptied; SRAM contents and C
        registers are kept
      - ``CTRL`` keeps its value; ``STATUS``, ``STEPS``, ``COMMANDS`` and
-       ``RESULTS`` read 0 until the first snapshot after the reset, at most 16 ``hclk``
-       cycles after ``rst_n`` rises
+       ``RESULTS`` read 0 until the first snapshot after the reset, at most
+       16 ``hclk`` cycles after ``rst_n`` rises
    * - ``hresetn``
      - the longer of 6 ``hclk`` and 8 ``clk`` cycles
      - ``CTRL`` returns to its reset value; snapshots read 0 until the first
        snapshot after the reset; the handshake returns to idle
-     - runs on, the ``RESULTS`` count too; sees ``CTRL`` at its reset value within 4 ``clk`` cycles
+     - runs on, the ``RESULTS`` count too; sees ``CTRL`` at its reset value
+       within 4 ``clk`` cycles
 
 While the logic behind a port is in reset the port takes no transfer:
 ``cmd_ready``, ``ld_ready`` and ``res_valid`` are low, and ``ahb_hreadyout``

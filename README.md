@@ -289,6 +289,18 @@ does a register clock pin without a clock.
 
 ## Known weaknesses
 
+- Release 1.2 (the ECO): the bench does not check that a beat is counted
+  exactly two edges after its transfer; a count one edge early, or one
+  edge late with BUSY widened to match, passes every run, since a
+  snapshot is only about 3 `hclk` cycles old against the 16 allowed.
+  Removing the reset of either beat pulse register also passes every run.
+  The wrap of the count at 2^32 is tested in the model only.
+- The ECO's repair rounds are not exactly repeatable: two runs of the same
+  commit added 436 and 438 cells, with 668 and 671 nets routed again
+  (runs/eco-01.rst).
+- The ECO's cone copy decides which registers changed by random
+  simulation of the two netlists; the equivalence check of the final
+  netlist, which passes, is what proves the result.
 - The core's clock trees are built by bisection in the flow script, with
   padding to a common arrival on placement parasitics, not as the planned
   trunk. The result is sensitive to placement: builds of one flow read 576
