@@ -201,8 +201,12 @@ Leaf arrivals are taken at the buffer outputs; the clock tree check reads
 the arrivals at the register pins, from which its 593.8 ps latest sink
 comes (the two scripts differ in derates). Leaves 0 and 1 are ``hclk``.
 
-Own checks on the ECO's layout: clock tree, SLVT share, channels, flat
-timing in ``func`` and ``shift`` at SS and FF, the four-state reset check
+``make signoff`` took 97.4 minutes and reported 36 of its 38 steps
+passed; the two failures are the ECO's sign-off verdict (OPEN) and its
+scan shift simulation. Own checks on the ECO's layout: clock tree, SLVT
+share, channels, flat timing in ``func`` and ``shift`` at SS and FF,
+views_vs_flat (core ports within 0.05 ps, tile pins within 7.4 ps of flat
+timing without the 64 tie cells), the four-state reset check
 (6 of 6), the gating testbench on the final netlist (4 of 4) and with its
 8 fault patches, and the idle power pass. The scan shift simulation passes
 38 of 40 chains: chains 32 and 36 hold 619 and 620 flops, and

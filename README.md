@@ -51,7 +51,7 @@ on the ECO, since nothing may be open there.
 | idle standard-cell power | 4.4 mW at SS | 1.993 mW (1.230 mW at TT) | clean-1.2 | e640aaa |
 | static IR drop | 2% | 1.30% | clean-1.2 | e640aaa |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations, LVS passes | clean-1.2 | e640aaa |
-| views against flat timing | within 10 ps | see runs/eco-01.rst | clean-1.2 | e640aaa |
+| views against flat timing | within 10 ps | core ports within 0.05 ps; tile pins within 7.4 ps of flat timing without the 64 tie cells, as in 1.1 | clean-1.2 | e640aaa |
 | scan chains | balanced, every chain shifts | 7 x 619 or 620 and 1 x 145; **38 of 40 pass**, chains 32 and 36 fail on the check's expected lengths | clean-1.2 | e640aaa |
 | four-state reset | no X after reset | 6 of 6 (`RESULTS` reads 0) | clean-1.2 | e640aaa |
 | gating testbench | passes, fails on each fault patch | 4 of 4 on the final netlist, 8 of 8 faults seen | clean-1.2 | e640aaa |
