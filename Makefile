@@ -51,8 +51,6 @@ define stream
 	mv $(1)/6_final_new.gds $(1)/6_final.gds
 endef
 
-# the ECO of release 1.2 has stage rules of its own, further down
-ifneq ($(BLOCK),dmma_core_results)
 sources := $(shell printf 'source %s\nputs [concat $$verilog_files $$include_files [expr {[info exists partition_files] ? $$partition_files : ""}]]\n' $(setup) | tclsh)
 partition_views := $(shell printf 'source %s\nputs [expr {[info exists partition_lef] ? [concat $$partition_lef [dict values $$partition_liberty]] : ""}]\n' $(setup) | tclsh)
 
@@ -160,35 +158,32 @@ $(partition_gds) $(partition_gds:.gds=.v) $(partition_gds:.gds=.spef):
 
 $(partition_views):
 	$(MAKE) BLOCK=$(word 2,$(subst /, ,$@)) views
-endif
 
-# Release 1.2 adds the RESULTS register to the signed-off 1.1 core as a functional ECO. The patch
-# is applied to a copy of the sources in build/dmma_core_results/src, whose netlist the ECO stage
-# takes to the 1.1 layout. The 1.1 levels stay buildable from the repository as they are.
+# Release 1.2 is the 1.1 core with eco/results_count.patch, which adds the RESULTS register and
+# widens BUSY. The patch is applied to a copy of the sources in build/dmma_core_results/src, and
+# the copy's own make runs the core's flow there with the 1.1 tile, so that the 1.1 levels stay
+# buildable from the repository as they are. The copy's build folder links the tile's build and
+# build/dmma_core_results/core, which outlives a new copy.
 results := build/dmma_core_results
 results_patch := eco/results_count.patch
-results_tree := $(shell find rtl tb tests model flow constraints design.json -type f -not -path '*/__pycache__/*' \
+results_tree := $(shell find Makefile rtl tb tests model flow constraints design.json -type f -not -path '*/__pycache__/*' \
   -not -path '*/.pytest_cache/*' -not -name '*.pyc' | LC_ALL=C sort)
-core_setup := flow/dmma_core/setup.tcl
-core_views := $(shell printf 'source %s\nputs [concat $$partition_lef [dict values $$partition_liberty]]\n' $(core_setup) | tclsh)
-core_gds := $(shell printf 'source %s\nputs $$partition_gds\n' $(core_setup) | tclsh)
-core_macro_lefs := $(platform)/lef/fakeram_256x64.lef $(shell printf 'source %s\nputs $$partition_lef\n' $(core_setup) | tclsh)
-core_constraints := $(wildcard constraints/dmma_core.*.sdc)
-results_flow := flow/dmma_core_results/setup.tcl $(wildcard flow/dmma_core_results/*.tcl flow/eco/*) $(core_setup)
 
-.PHONY: results results_copy results_links
+.PHONY: results results_copy
 
 # a patch that does not apply in full stops the build
 $(results)/copy.hash: $(results_tree) $(results_patch) FORCE
 	$(call hash,patch -p1 --fuzz=0)
 $(results)/src/design.json: $(results)/copy.hash
 	rm -rf $(results)/src
-	mkdir -p $(results)/src
+	mkdir -p $(results)/src/build $(results)/core
 	@echo "copying $(words $(results_tree)) files of $(sort $(foreach file,$(results_tree),$(firstword $(subst /, ,$(file))))) to $(results)/src"
 	@tar -cf - $(results_tree) | tar -xmf - -C $(results)/src
 	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(results)/src < $(results_patch) > $(results)/logs/patch.log \
 	  || { cat $(results)/logs/patch.log; echo "$(results_patch) does not apply"; exit 1; }
 	cat $(results)/logs/patch.log
+	ln -sfn ../../../dmma_tile $(results)/src/build/dmma_tile
+	ln -sfn ../../core $(results)/src/build/dmma_core
 	touch $@
 
 # the sign-off's design file, with the sources and cases of the copy
@@ -197,96 +192,10 @@ $(results)/design.json: $(results)/src/design.json flow/patched/design_json.py
 
 results_copy: $(results)/design.json
 
-# the 1.1 synthesis script on the patched sources, inside the copy
-$(results)/synth.hash: $(results)/src/design.json FORCE
-	@mkdir -p $(@D)/logs
-	@files=$$(cd $(results)/src && printf 'source %s\nputs [concat $$verilog_files $$include_files $$partition_files]\n' \
-	  $(core_setup) | tclsh) && \
-	{ echo "$(yosys_version)"; cd $(results)/src && sha256sum $$files $(core_setup) flow/lib/asap7.tcl flow/yosys/*; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-$(results)/1_synth.v: $(results)/synth.hash
-	cd $(results)/src && BLOCK=dmma_core yosys -c flow/yosys/synth.tcl -l ../logs/1_synth.log > /dev/null
-	cp $(results)/src/build/dmma_core/1_synth.v $@
-	cat $(results)/src/build/dmma_core/reports/synth_summary.txt
-
-# the ECO on the 1.1 layout, with the 1.1 and the patched netlists
-$(results)/eco.hash: build/dmma_core/5_eco.odb build/dmma_core/6_final.spef build/dmma_core/1_synth.v $(results)/1_synth.v \
-  flow/dmma_core_results/eco.tcl $(results_flow) $(library) $(core_views) $(core_constraints) FORCE
-	$(call hash,$(openroad_version) $(ROUTE_THREADS))
-$(results)/5_eco.odb: $(results)/eco.hash
-	BLOCK=dmma_core_results THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	  -log $(results)/logs/5_eco.log flow/dmma_core_results/eco.tcl > /dev/null
-	test -s $@ || { echo "flow/dmma_core_results/eco.tcl wrote no $@"; exit 1; }
-
-$(results)/final.hash: $(results)/5_eco.odb flow/dmma_core_results/final.tcl $(results_flow) $(library) $(core_views) \
-  $(core_constraints) FORCE
-	$(call hash,$(openroad_version))
-$(results)/6_final.odb: $(results)/final.hash
-	rm -f $@ $(addprefix $(results)/6_final,.def .v _pg.v .spef)
-	BLOCK=dmma_core_results $(openroad) -log $(results)/logs/6_final.log flow/dmma_core_results/final.tcl > /dev/null
-	for file in $@ $(addprefix $(results)/6_final,.def .v _pg.v .spef); do \
-	  test -s $$file || { echo "flow/dmma_core_results/final.tcl wrote no $$file"; exit 1; }; \
-	done
-$(results)/6_final.def $(results)/6_final.v $(results)/6_final_pg.v $(results)/6_final.spef: $(results)/6_final.odb ;
-
-# streamed with the tile's layout, as the 1.1 core
-$(results)/6_final.gds: $(results)/6_final.odb $(core_gds) flow/gds/trim_short_ends.py
-	$(call stream,$(results),dmma_core,$(core_macro_lefs),$(core_gds))
-
-$(results)/6_final.png: $(results)/6_final.odb flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $(results)/6_final.def $@ $(core_macro_lefs)
-
-# Timing models from flat timing with the tiles, as the 1.1 core's, and the abstract, all named
-# dmma_core. The netlist and parasitics must be named too, since flow/sta/load.tcl defaults to the
-# 1.1 core's.
-results_view_inputs := flow/views.tcl flow/views_model.tcl flow/sta/shift_case.tcl flow/sta/views_flat.tcl \
-  flow/sta/load.tcl $(results)/6_final.v $(results)/6_final.spef $(core_gds:.gds=.v) $(core_gds:.gds=.spef)
-results_view = BLOCK=dmma_core VIEW_BUILD=$(results) CORE_NETLIST=$(results)/6_final.v CORE_SPEF=$(results)/6_final.spef \
-  sta -no_init -no_splash -exit -threads $(THREADS) flow/sta/views_flat.tcl > $(results)/logs/views_$${view}_$$mode.log 2>&1
-$(results)/views.hash: $(results)/6_final.odb $(results_view_inputs) $(core_views) $(results_flow) $(library) \
-  $(core_constraints) FORCE
-	$(call hash,$(openroad_version) $(shell sta -version))
-$(results)/views/dmma_core.lef: $(results)/views.hash
-	rm -rf $(results)/views
-	for view in SS TT FF; do \
-	  for mode in shift func; do \
-	    VIEW=$$view MODE=$$mode $(results_view) \
-	      || { echo "view $$view $$mode failed, see $(results)/logs/views_$${view}_$$mode.log"; exit 1; }; \
-	  done & \
-	done; \
-	for job in $$(jobs -p); do wait $$job || exit 1; done
-	BLOCK=dmma_core_results VIEW=lef VIEW_STAGE=6_final $(openroad) -log $(results)/logs/views_lef.log flow/views.tcl > /dev/null
-	for file in $(addprefix $(results)/views/dmma_core,.lef _SS.lib _TT.lib _FF.lib); do \
-	  test -s $$file || { echo "no $$file"; exit 1; }; \
-	done
-	ls -l $(results)/views
-$(addprefix $(results)/views/dmma_core_,SS.lib TT.lib FF.lib): $(results)/views/dmma_core.lef ;
-
-# The copy gets a build folder with the tile's and the ECO's layouts under the 1.1 names, so that
-# the project's checks with fixed paths run on the ECO from inside the copy.
-results_links: $(results)/src/design.json
-	mkdir -p $(results)/src/build/dmma_core
-	ln -sfn ../../../dmma_tile $(results)/src/build/dmma_tile
-	for file in 6_final.odb 6_final.def 6_final.v 6_final_pg.v 6_final.spef 6_final.gds views; do \
-	  ln -sfn ../../../$$file $(results)/src/build/dmma_core/$$file; \
-	done
-
-# the ECO's stages by their usual names
-ifeq ($(BLOCK),dmma_core_results)
-synth: $(results)/1_synth.v
-eco: $(results)/5_eco.odb
-final: $(results)/6_final.gds $(results)/6_final.png $(results)/views/dmma_core.lef $(results)/design.json results_links
-views: $(results)/views/dmma_core.lef
-floorplan global_place place cts route:
-	@echo "the ECO starts from the 1.1 layout and has no $@ stage"
-	@exit 1
-endif
-
-# both 1.1 levels, then the ECO to GDS and views
-results:
+# the tile, then the patched core to GDS and views
+results: results_copy
 	$(MAKE) BLOCK=dmma_tile final
-	$(MAKE) BLOCK=dmma_core final
-	$(MAKE) BLOCK=dmma_core_results final
+	$(MAKE) -C $(results)/src BLOCK=dmma_core final
 
 # floorplan and scan targets on the latest placed database
 check_floorplan:
@@ -313,10 +222,12 @@ FORCE:
 ci:
 	bash tests/ci.sh
 
-# the views of the tile and of the core after the ECO, with a manifest, in build/handoff
+# the views of the tile and of the release 1.2 core, with a manifest, in build/handoff; the 1.1
+# core's abstract is built too, since the core's pins are compared with it
 .PHONY: handoff
 handoff:
 	$(MAKE) results
+	$(MAKE) BLOCK=dmma_core views
 	bash flow/handoff.sh
 
 # idle and full-load power of the routed tile, from a gate-level replay of the workload
@@ -325,13 +236,13 @@ idle_power:
 	$(MAKE) BLOCK=dmma_tile final
 	bash flow/power/idle_power.sh
 
-# both levels of release 1.1 and the ECO to GDS and views, the sign-off command on each and the
-# project's own checks
+# the tile, the 1.1 core and the release 1.2 core to GDS and views, the sign-off command on each and
+# the project's own checks
 .PHONY: signoff
 signoff:
 	bash flow/signoff.sh
 
-# the release run of the tile and of the core after the ECO on the layouts that make signoff judged:
+# the release run of the tile and of the release 1.2 core on the layouts that make signoff judged:
 # nothing may be open, and each figure lies within 2% of the one that make signoff recorded in
 # runs/signoff.csv
 .PHONY: release

@@ -11,8 +11,8 @@ if [ -n "$(git status --porcelain)" ]; then
   state=dirty
 fi
 
-# Release 1.2 ships the tile of release 1.1 and the core after the RESULTS ECO, which is built in
-# build/dmma_core_results and keeps the cell name dmma_core.
+# Release 1.2 ships the tile of release 1.1 and the core built from the sources with
+# eco/results_count.patch applied, in build/dmma_core_results/core under the cell name dmma_core.
 release=1.2
 patch=eco/results_count.patch
 [ -s $patch ] || { echo "missing: $patch"; exit 1; }
@@ -27,8 +27,7 @@ for level in dmma_tile dmma_core; do
   build=build/$level
   flow=flow/$level
   if [ $level = dmma_core ]; then
-    build=build/dmma_core_results
-    flow=flow/dmma_core_results
+    build=build/dmma_core_results/core
   fi
   view $build/6_final.gds $level/$level.gds none "layout streamed out by KLayout from 6_final.def (Makefile)"
   view $build/views/$level.lef $level/$level.lef hash "abstract written by flow/views.tcl"
@@ -69,8 +68,8 @@ if [ "$missing" -gt 0 ]; then
   exit 1
 fi
 
-# the ECO must leave every pin of the core where release 1.1 has it
-if ! python3 flow/patched/lef_pins.py dmma_core build/dmma_core/views/dmma_core.lef build/dmma_core_results/views/dmma_core.lef \
+# release 1.2 must leave every pin of the core where release 1.1 has it
+if ! python3 flow/patched/lef_pins.py dmma_core build/dmma_core/views/dmma_core.lef build/dmma_core_results/core/views/dmma_core.lef \
      > build/handoff_lef_pins.log; then
   cat build/handoff_lef_pins.log
   echo "hand-off not written: the core's pins differ from release 1.1"
@@ -100,7 +99,7 @@ done
   echo "Bisoke-DMMA hand-off views, release $release"
   echo "commit    $commit ($state)"
   echo "run       $run"
-  echo "core      release 1.1 layout with the ECO $patch (sha256 $patch_sum)"
+  echo "core      release 1.1 sources with $patch (sha256 $patch_sum), placed and routed by the core's flow"
   echo "packaged  $(date -u '+%Y-%m-%d %H:%M UTC') by flow/handoff.sh"
   echo "openroad  $(openroad -version)"
   echo "yosys     $(yosys -V)"

@@ -1,6 +1,6 @@
 #!/bin/bash
-# both levels of release 1.1 and the ECO of release 1.2 to GDS and views, the sign-off command on
-# each, then the project's own checks
+# the tile, the 1.1 core and the release 1.2 core to GDS and views, the sign-off command on each,
+# then the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/own_checks
@@ -8,8 +8,20 @@ rm -rf "$out"
 mkdir -p "$out"
 openroad="openroad -no_init -no_splash -exit -threads 2"
 
-make results || exit 1
-eco=build/dmma_core_results
+# both cores take the tile's views, and then run side by side
+make BLOCK=dmma_tile final || exit 1
+make BLOCK=dmma_core final > build/signoff_dmma_core_build.log 2>&1 &
+core_build=$!
+make results > build/signoff_dmma_core_results_build.log 2>&1 &
+results_build=$!
+wait $core_build
+core_status=$?
+wait $results_build
+results_status=$?
+tail -20 build/signoff_dmma_core_build.log build/signoff_dmma_core_results_build.log
+[ $core_status -eq 0 ] && [ $results_status -eq 0 ] || exit 1
+eco=build/dmma_core_results/core
+copy=build/dmma_core_results/src
 
 names=()
 pids=()
@@ -92,14 +104,14 @@ settle() {
   done
 }
 
-# The ECO's own checks run after those of release 1.1, its timing first and then its simulations.
-# Started together with the 1.1 checks and the sign-off runs, they ran a 47 GB machine out of
-# memory, and flat timing was killed.
+# Release 1.2's own checks run after those of release 1.1, its timing first and then its
+# simulations. Started together with the 1.1 checks and the sign-off runs, they ran a 47 GB machine
+# out of memory, and flat timing was killed.
 settle
 
-# The ECO's layout: the checks that take a database by name run here, and those with fixed paths or
-# on the RTL run inside the patched copy, whose build folder links the ECO's layout under the 1.1
-# names and the tile's build folder (make results_links).
+# Release 1.2's layout: the checks that take a database by name run here, and those with fixed
+# paths or on the RTL run inside the patched copy, whose build folder links the tile's build and the
+# release 1.2 core's.
 start clock_tree_dmma_core_results env BLOCK=dmma_core THREADS=2 DB=$eco/6_final.odb SPEF=$eco/6_final.spef \
   REPORT=$out/clock_tree_dmma_core_results.rpt $openroad flow/checks/clock_tree.tcl
 start vt_share_dmma_core_results env BLOCK=dmma_core THREADS=1 DB=$eco/6_final.odb REPORT=$out/vt_share_dmma_core_results.rpt \
@@ -114,13 +126,13 @@ for mode in func shift; do
 done
 start views_vs_flat_dmma_core_results env OUT=$out/views_vs_flat_dmma_core_results THREADS=2 BLOCKS=dmma_core \
   CORE_VIEWS=$eco/views CORE_NETLIST=$eco/6_final.v CORE_SPEF=$eco/6_final.spef bash flow/sta/views_vs_flat.sh
-# the ECO's abstract keeps every pin of release 1.1, and the comparison fails on a pin moved by a
+# the release 1.2 abstract keeps every pin of release 1.1, and the comparison fails on a pin moved by a
 # track or a layer
 start lef_pins_faults env OUT=$out/lef_pins_faults bash tests/cases/lef_pins_faults.sh
 settle
 
 inside_copy() {
-  cd $eco/src && env "$@"
+  cd $copy && env "$@"
 }
 here=$PWD
 start scan_sim_dmma_core_results inside_copy BLOCK=dmma_core SCAN_OUT=$here/$out/scan_dmma_core_results bash flow/scan/shift_sim.sh

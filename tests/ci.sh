@@ -36,7 +36,7 @@ core_early() {
     verdict "$logs/core_early" run signoff/dmma_core.toml --early build/dmma_core/1_synth.v -j 2 --out build/signoff/ci_core_early
 }
 
-# Release 1.2: the ECO's configuration repeats the 1.1 core's modes, ports, macros and exceptions,
+# Release 1.2: its configuration repeats the 1.1 core's modes, ports, macros and exceptions,
 # and the patched copy gets its model tests, four-state reset check and function checks. None of
 # them needs a layout.
 results_function() {

@@ -1,7 +1,7 @@
 import sys
 import tomllib
 
-# tables that the ECO's configuration repeats from the 1.1 core's, which it cannot include
+# tables that the release 1.2 configuration repeats from the 1.1 core's, which it cannot include
 shared = ["include", "mode", "timing", "macro", "inserted", "allow", "crossing"]
 
 core, results = sys.argv[1:3]

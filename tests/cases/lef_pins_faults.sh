@@ -1,9 +1,9 @@
 #!/bin/bash
-# The pin comparison of the ECO's abstract with release 1.1 must pass on the abstract itself and fail
+# The pin comparison of the release 1.2 abstract with release 1.1 must pass on the abstract itself and fail
 # on copies with one pin moved by one track or put on another layer.
 set -uo pipefail
 start=${START:-build/dmma_core/views/dmma_core.lef}
-lef=${LEF:-build/dmma_core_results/views/dmma_core.lef}
+lef=${LEF:-build/dmma_core_results/core/views/dmma_core.lef}
 pin=${PIN:-res_data[5]}
 out=${OUT:-build/lef_pins_faults}
 tech=$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
