@@ -104,10 +104,10 @@ failing case and the fix now in the plan, or in the interface specification wher
      - The count has no gate of its own and runs on ``clk`` beside ``STEPS`` and ``COMMANDS``, so its clear acts in every reset cycle. The pulse registers are cleared by the core's synchronized reset.
      - patched bench run test=reset_core,seed=4 (``rst_n`` after a drained step with no traffic, and five resets in mid-drain, each followed by a read of ``RESULTS``), the four-state reset check with ``RESULTS`` read after reset (6 checks, fails on a copy whose count has no reset)
    * - R19, BUSY reads 0 while RESULTS is still short
-     - The last beats of a drained step leave at edges e-2 to e; after e the gather is empty, so a snapshot at e+1 holds BUSY 0 with ``RESULTS`` short, and the shadow keeps it for a handshake round.
+     - The last beats of a drained step leave at edges e-2 to e; after e the gather is empty, so a snapshot at e+1 holds BUSY 0 with ``RESULTS`` short, and the shadow keeps it for a handshake round. Likewise, when ``res_ready`` drops after 0 to 2 beats of a drained step for 60 to 160 cycles, the slots of the last beat leave the drain unit only after the pause and cross the eight tile pass registers while the gather is empty, so a snapshot in those edges holds BUSY 0 with a beat still to come.
      - medium
-     - BUSY in the snapshot also covers both beat pulse registers; the core gate's enable leaves them out, since it stays open eight edges after the last beat. The specification states that a snapshot with BUSY 0 counts every beat sent.
-     - patched bench runs test=chain, test=stall,seed=2 and test=ahb (tight STATUS and ``RESULTS`` polls after drained steps with ``res_ready`` stalls; in test=ahb a ``hresetn`` pulse around the last beat so that the first snapshot falls on each edge after it)
+     - BUSY in the snapshot also covers both beat pulse registers, a copy of the valid bits of the drain slots in the tile row, kept in the drain unit, and the read and feeder registers of the eight slices, the work that only the core gate's hold counter covers. The gate's enable keeps the 1.1 busy term. The specification states that a snapshot with BUSY 0 counts every beat sent.
+     - patched bench run test=busy_poll,seed=6 (60 drained steps, each stalled after 0 to 2 beats for 60 to 160 cycles, STATUS read back to back until BUSY reads 0 and then ``RESULTS``, which must be 8 per step; 10 of 60 rounds fail without the slot copy), and test=chain, test=stall,seed=2 and test=ahb (tight STATUS and ``RESULTS`` polls after drained steps with ``res_ready`` stalls; in test=ahb a ``hresetn`` pulse around the last beat so that the first snapshot falls on each edge after it). No test shows the slice term: a one-off bench run of the patched RTL without it passed all 16 items.
    * - R20, the frozen clock tree rejects the new clock cells
      - Adding 32 snapshot, 32 shadow and 32 count registers passes 16 pins on some leaves, and a frozen list that names only removed cells and new sinks fails on the added leaves.
      - medium

@@ -337,13 +337,20 @@ A command is accepted at its transfer on the command port. ``cmd_ready`` is
 low while the command FIFO is full, while ``CTRL.ENABLE`` reads 0 in the
 ``clk`` domain, and during reset. ``ld_ready`` is low when no accepted LOAD
 is waiting for beats, while the interlock holds the current LOAD, and during
-reset.
+reset. Commands leave the command FIFO in order, so ``ld_ready`` is also low
+while an earlier MMA waits there for room in the compute engine, which holds
+four steps besides one that is draining. A drained step stops before its
+last k until the beats of the drained step before it fit in the result FIFO
+and result register (five beats). While result beats are not taken, a LOAD
+after six drained MMAs therefore gets no beats, and the SM must take result
+beats for it to proceed.
 
 AHB-Lite registers
 ------------------
 
 The slave takes word accesses (``ahb_hsize`` 2) at addresses aligned to 4.
-Narrower writes are ignored. Every transfer completes with no wait state
+Narrower writes are ignored, and narrower reads return the whole word. Every
+transfer completes with no wait state
 and an OKAY response. Reads of unmapped addresses return 0, and writes to
 them or to read-only registers are ignored. ``ahb_haddr`` bits 1:0 are
 ignored.
@@ -366,13 +373,16 @@ ignored.
      - RW
      - 0x00000001
      - bit 0 ``ENABLE``: commands are accepted; bit 1 ``CLEAR_ERROR``:
-       while set, ``ERROR`` and its causes are held at 0
+       while set, ``ERROR`` and its causes are held at 0; bits 31:2 read 0
+       and ignore writes
    * - 0x008
      - ``STATUS``
      - RO
      - 0
      - bit 0 ``ERROR``; bit 1 ``BUSY``; bit 2 ``ENABLED``; bit 8 unknown
-       opcode; bit 9 LOAD slot out of range; bit 10 MMA slot out of range
+       opcode; bit 9 LOAD slot out of range; bit 10 MMA slot out of range;
+       each cause bit is sticky like ``ERROR``, so causes gather, and
+       ``CLEAR_ERROR`` clears them all
    * - 0x00C
      - ``STEPS``
      - RO
@@ -394,9 +404,12 @@ ignored.
 handshake. ``BUSY`` is 1 while an accepted command has not finished or a
 result beat has not been taken. ``ENABLED`` is ``CTRL.ENABLE`` as seen in
 the ``clk`` domain. An MMA is counted in ``STEPS`` once its last operand is
-issued to the tiles. ``ERROR``
-sets when the failing command is decoded and stays set until reset or
-``CLEAR_ERROR``.
+issued to the tiles. ``COMMANDS`` counts a command at the ``clk`` edge after
+its transfer. ``ERROR`` and its cause bit set at the edge at which the
+failing command leaves the command FIFO, in command order, and stay set
+until reset or ``CLEAR_ERROR``. A snapshot that reads ``BUSY`` 0 therefore
+shows the errors of every command accepted before it, unless
+``CLEAR_ERROR`` has cleared them.
 
 ``RESULTS`` is new in release 1.2. It counts result beats, that is ``clk``
 edges at which ``res_valid`` and ``res_ready`` are both high. A beat is
@@ -415,10 +428,15 @@ it passes a two-register synchronizer and then acts synchronously.
 ``hresetn`` resets the ``hclk`` domain. Its release is synchronous to
 ``hclk``, as AHB-Lite requires, and its assertion may come at any time: the
 domain is held in reset while both ``hresetn`` and its copy through two
-``hclk`` registers are low, so that assertion takes effect at a clock edge
-two cycles later and release acts at once. A transfer whose address phase
-falls in the first cycle after ``hresetn`` rises is taken. Both clocks must
-run during either reset.
+``hclk`` registers are low. The assertion therefore acts at the third
+``hclk`` edge after ``hresetn`` falls, or the fourth where the copy's first
+register resolves late, and transfers whose address phase is sampled at the
+first or second edge complete. Release acts at once, and a transfer whose
+address phase falls in the first cycle after ``hresetn`` rises is taken.
+With ``CTRL.ENABLE`` 1, ``cmd_ready`` rises at the third ``clk`` edge after
+``rst_n`` rises, or the fourth where the synchronizer resolves late. Either
+reset may assert again at any time after its release. Both clocks must run
+during either reset.
 
 .. list-table::
    :header-rows: 1
@@ -435,16 +453,18 @@ run during either reset.
        cleared, so that beats transferred before ``rst_n`` rises are not
        counted;
        tile pipelines and B queues are emptied; SRAM contents and C
-       registers are kept
+       registers are kept, and a LOAD cut by the reset leaves each word of
+       its region old or new
      - ``CTRL`` keeps its value; ``STATUS``, ``STEPS``, ``COMMANDS`` and
        ``RESULTS`` read 0 until the first snapshot after the reset, at most
        16 ``hclk`` cycles after ``rst_n`` rises
    * - ``hresetn``
      - the longer of 6 ``hclk`` and 8 ``clk`` cycles
      - ``CTRL`` returns to its reset value; snapshots read 0 until the first
-       snapshot after the reset; the handshake returns to idle
+       snapshot after the reset, at most 16 ``hclk`` cycles after
+       ``hresetn`` rises; the handshake returns to idle
      - runs on, the ``RESULTS`` count too; sees ``CTRL`` at its reset value
-       within 4 ``clk`` cycles
+       within 4 ``clk`` cycles after the edge at which the assertion acts
 
 While the logic behind a port is in reset the port takes no transfer:
 ``cmd_ready``, ``ld_ready`` and ``res_valid`` are low, and ``ahb_hreadyout``

@@ -256,8 +256,9 @@ uses it acts at the next edge.
 ====================  ===================  ==================================
 signal                direction            method
 ====================  ===================  ==================================
-``CTRL`` bits         ``hclk`` to ``clk``  one ``dmma_sync`` per bit, since
-                                           the bits are independent
+``CTRL`` bits         ``hclk`` to ``clk``  one two-bit ``dmma_sync``; the
+                                           bits are independent, so they may
+                                           arrive a cycle apart
 status and counters   ``clk`` to ``hclk``  snapshot register loaded on
                                            request and held until
                                            acknowledged, with a four-phase
@@ -499,7 +500,7 @@ drain pins (69) on the upper half, on M4 and M6. Every east pin sits at
 exactly the offset and layer of its west partner. Over the 60.8 um of each
 half edge and two layers this gives a pitch of about 1.7 um. The feeder,
 clock, reset and scan pins (79) lie on the south edge, on the vertical
-layers M3 and M5.
+layer M5.
 
 The B queue lies near the south edge beside the feeder pins, with the
 multiplier above it. The adder, normalizer and result buffer lie in the
@@ -557,14 +558,16 @@ Release 1.2: the RESULTS counter
 --------------------------------
 
 ``RESULTS`` counts result beats for the driver, which reconciles the beats
-it took with the steps it drained. It is added as a functional ECO on the
-routed core of release 1.1 (core-16d); ``dmma_tile`` and its views are
-those of tile-12. The RTL, bench and case changes live in
+it took with the steps it drained. The RTL, bench and case changes live in
 eco/results_count.patch, which ``make results`` applies to a copy of the
-sources in build/dmma_core_results/src, and the layout change is the
-scripted stage flow/dmma_core_results/eco.tcl on the 1.1 routed database.
-The rest of this plan and the 1.1 scripts describe release 1.1, which
-``make`` still builds.
+sources in build/dmma_core_results/src. The copy's own make then runs the
+core's flow on the patched RTL with the tile of release 1.1 (tile-12), so
+the release 1.2 core in build/dmma_core_results/core is a full
+place-and-route run (runs/core-17.rst). The rest of this plan and the
+sources outside the patch describe release 1.1, which ``make`` still
+builds. The first release 1.2 layout was a functional ECO on the routed
+1.1 core (runs/eco-01.rst), and its stage, flow/dmma_core_results and
+flow/eco, runs at commit 6152017.
 
 The gather registers a beat pulse, ``res_valid`` and ``res_ready`` both
 high at an edge, in ``u_gather.result_beat``. One register,
@@ -575,21 +578,19 @@ clear acts in every reset cycle. A beat is counted at the second edge after
 its transfer. The register across the die keeps each hop near 250 um,
 about a fifth of the cycle at SS with repeaters. Both pulse registers are
 cleared by the synchronized core reset, so a beat taken as ``rst_n``
-asserts is dropped with the count. BUSY in the snapshot is the core's busy
-term ORed with both pulse registers, and the core gate's enable keeps the
-busy term alone, since it stays open eight edges after the last beat, which
-flushes the two pulse registers. The snapshot and the shadow grow from 70
+asserts is dropped with the count. The snapshot and the shadow grow from 70
 to 102 bits, with ``RESULTS`` in the top 32 so that the 1.1 bits keep their
 places, and the read multiplexer gains word 5. The crossing keeps its
 scheme and bound.
 
-The ECO adds 98 registers and, with the copied cones, hold cells and
-buffers, 436 cells, and removes the 88 gates of the old read multiplexer
-and busy term. New registers hang on leaves of their own clock groups, six
-leaf buffers are added beside full leaves, and the new registers join the
-chains of their clock as one segment a chain: chains 32 to 38 hold 619 or
-620 flops and chain 39 holds 145. Every 1.1 target applies to the ECO's
-layout at the same corners and modes (runs/eco-01.rst).
+``BUSY`` in the snapshot is the core's busy term ORed with the work that
+only the core gate's hold counter covers (section Clock gating): both beat
+pulse registers, the drain slots in the eight tile pass registers and the
+read and feeder registers of the eight slices. The drain unit keeps a copy
+of the valid bits of the slots in the row, an eight-bit shift register
+beside the unit, since the drain never stalls inside the row. Each slice
+reports its two registers. The core gate's enable keeps the busy term of
+release 1.1, so the gate opens and closes at the same edges.
 
 Implementation status
 ---------------------

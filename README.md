@@ -126,7 +126,7 @@ of all runs in runs/runs.csv and the sign-off figures in runs/signoff.csv.
 | tb/ | the self-checking testbench of `dmma_core` and models for the project's own simulations |
 | tests/ | case generator and cases, the tile unit test, the four-state reset check, the gating testbench with its fault patches, the landing checks, the views' OpenSTA test and generators of a shifted view and a moved pin |
 | constraints/ | SDC of each level by mode (`func`, `shift`) |
-| flow/ | the Tcl flow over Yosys and OpenROAD, the floorplan check and the power replay; flow/patched has the ECO copy's design file writer and the pin comparison of its abstract |
+| flow/ | the Tcl flow over Yosys and OpenROAD, the floorplan check and the power replay; flow/patched has the release 1.2 copy's design file writer, the comparison of its configuration's tables and the pin comparison of its abstract; flow/dmma_core_results and flow/eco hold the ECO stage of the first release 1.2 layout, which runs at 6152017 |
 | signoff/ | sign-off configurations and the specification's limits |
 | eco/ | results_count.patch, the release 1.2 change to the RTL, model, testbench and cases |
 | runs/ | run records, the table of runs and layout pictures |
@@ -176,42 +176,46 @@ rerunning only when the content of its inputs changes:
 are missing. The hand-off views of each level are 6_final.gds, views/BLOCK.lef,
 views/BLOCK_{SS,TT,FF}.lib, 6_final.v, 6_final_pg.v, 6_final.spef and the
 SDC files in constraints/. `make handoff RUN=name` builds the levels with
-`make results` and copies the views of the tile and of the core after the
-release 1.2 ECO, each text view with a header line, into build/handoff/
+`make results` and the 1.1 core's abstract, and copies the views of the tile
+and of the release 1.2 core, each text view with a header line, into build/handoff/
 with a manifest of checksums, the commit, the release and the patch with
-its checksum (doc/handoff.rst). It writes nothing when a pin of the ECO's
+its checksum (doc/handoff.rst). It writes nothing when a pin of the release 1.2
 abstract differs from build/dmma_core/views/dmma_core.lef in name,
 direction, use, layer or rectangles, or the abstract's size differs
 (flow/patched/lef_pins.py).
 
-### Release 1.2 ECO
+### Release 1.2
 
-Release 1.2 adds the `RESULTS` register to the signed-off 1.1 core as a
-functional ECO. The 1.1 sources, cases and flow scripts stay as they are,
-so `make` still builds tile-12 and core-16d, and eco/results_count.patch
-(for `patch -p1`) holds every change to the RTL, model, testbench, cases
-and bench arguments. The ECO is built in build/dmma_core_results by
+Release 1.2 adds the `RESULTS` register and widens `BUSY` in the snapshot
+(doc/plan.rst, Release 1.2). The 1.1 sources, cases and flow scripts stay
+as they are, so `make` still builds tile-12 and core-16d, and
+eco/results_count.patch (for `patch -p1`) holds every change to the RTL,
+model, testbench, cases and bench arguments. The release 1.2 core is built
+in build/dmma_core_results by
 
     make results
 
-which first brings the tile and the 1.1 core up to date and then runs
-these steps, each again only when the content of its inputs changes:
+which brings the tile up to date and then runs these steps, each again
+only when the content of its inputs changes:
 
 | step | target | output in build/dmma_core_results |
 |---|---|---|
-| copy of rtl, tb, tests, model, flow, constraints and design.json, with the patch applied (a hunk that fails stops make) | `make results_copy` | src/ |
+| copy of the Makefile, rtl, tb, tests, model, flow, constraints and design.json, with the patch applied (a hunk that fails stops make); its build folder links build/dmma_tile and core/ | `make results_copy` | src/ |
 | the sign-off's design file: sources, bench, cases and model in src/, specification and flow the repository's, `+cases=` on every bench run (flow/patched/design_json.py) | `make results_copy` | design.json |
-| synthesis of the copy by the 1.1 script | `make synth BLOCK=dmma_core_results` | 1_synth.v |
-| ECO on the 1.1 layout, from the routed build/dmma_core/5_eco.odb, the extraction build/dmma_core/6_final.spef and both netlists (flow/dmma_core_results/eco.tcl, 8 threads) | `make eco BLOCK=dmma_core_results` | 5_eco.odb, reports/ |
-| final stage (flow/dmma_core_results/final.tcl), GDS with the tile's, picture, flat timing views named `dmma_core` | `make final BLOCK=dmma_core_results` | 6_final.odb, .def, .v, _pg.v, .spef, .gds, .png, views/ |
+| the core's flow on the copy, every stage of the table above, by the copy's own make | `make results` | core/ |
 
-The final step also links the ECO's layout into src/build/dmma_core under
-the 1.1 names, beside a link to build/dmma_tile, so that the checks with
-fixed paths run on the ECO from inside the copy. The copy is made again
-only when a file of the repository or the patch changes, so an edit
-inside src/ stays until then. The sign-off configuration of the ECO is
-signoff/dmma_core_results.toml, with the 1.1 core's limits and a
-`[frozen]` table that starts from the 1.1 layout.
+The copy is made again only when a file of the repository or the patch
+changes, so an edit inside src/ stays until then, and the stages in core/
+outlive a new copy. The checks with fixed paths run on the release 1.2
+core from inside the copy. Its sign-off configuration is
+signoff/dmma_core_results.toml, with the 1.1 core's limits and tables.
+
+The first release 1.2 layout was a functional ECO on the routed 1.1 core
+(runs/eco-01.rst). Its stage, flow/dmma_core_results (setup, ECO and final
+scripts), flow/eco (cone copy, netlist writer and SPEF filter) and the
+clock cell report flow/checks/eco_clock_cells.tcl, stays in the tree, but
+neither make nor CI runs it any more. It runs at commit 6152017, with
+`make results` there.
 
 Each corner and mode of a Liberty view is written in a session of its own,
 `shift` first, from the SDC without a driving cell: the tile's from its
@@ -229,9 +233,9 @@ section Timing views, gives the details.
 
     make signoff
 
-rebuilds both levels and the ECO to GDS and views (`make results`), runs
-`signoff run --record` on the tile and then on the 1.1 core and the ECO
-side by side, and runs the project's own checks on the final layouts: clock insertion, skew and clock slew at SS,
+rebuilds the tile and then the 1.1 and release 1.2 cores side by side to
+GDS and views, runs `signoff run --record` on the tile and then on both
+cores side by side, and runs the project's own checks on the final layouts: clock insertion, skew and clock slew at SS,
 TT and FF in both modes (flow/checks/clock_tree.tcl), SLVT share, tile
 utilization before the tree and at the end, channel widths, west and east
 pin pairing on the tile's abstract and its failure on two faulty copies
@@ -246,21 +250,22 @@ reset simulation, the gating testbench on the final netlists and its fault
 patches on the RTL (tests/gating), and the idle power of each level: the
 share of full load within 15%, and for the core with its eight tiles at
 most 4.4 mW of standard-cell power at SS (flow/power/idle_power_core.sh).
-Every check of the 1.1 core runs on the ECO's layout too: clock tree,
+Every check of the 1.1 core runs on the release 1.2 layout too: clock tree,
 SLVT share and channels on its database, flat timing and views_vs_flat
 with its netlist, SPEF and views, and the scan shift simulation, the
 four-state reset check and the gating testbench (final netlists and fault
 patches) and the core's idle power inside the patched copy, on its RTL
 and testbench. These start once the 1.1 checks are done, the timing checks
 first and the simulations after them, because all of them side by side
-with the sign-off runs ran a 47 GB machine out of memory. The ECO's abstract must keep every pin of release 1.1, and
+with the sign-off runs ran a 47 GB machine out of memory. The release 1.2
+abstract must keep every pin of release 1.1, and
 the comparison must fail on copies with one pin moved by a track or a
 layer (tests/cases/lef_pins_faults.sh). It exits with an error while any
 of them fails; signoff/pending lists what is open.
 
     make release
 
-runs `signoff run --release` on the tile and on the core after the ECO
+runs `signoff run --release` on the tile and on the release 1.2 core
 (signoff/dmma_core_results.toml), not on the 1.1 core, side by side, on
 the layouts that `make signoff` judged, each into a folder of its own under
 build/signoff/. Nothing may be open, and its `record` check compares the
