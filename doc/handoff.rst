@@ -9,15 +9,14 @@ specification. This manual describes the views that the chip-level team
 receives, how they were made, and what the core expects from its
 surroundings.
 
-From release 1.2, ``make handoff`` ships the core's views from the
-functional ECO that adds ``RESULTS`` (build/dmma_core_results, run
-clean-1.2, runs/eco-01.rst) with the tile's views of release 1.1. The
-manifest names the release, the patch and its checksum, and the package is
-not written when a pin of the ECO's abstract differs from the 1.1 abstract
-(flow/patched/lef_pins.py). The ECO keeps the outline, pins and every 1.1
-cell in place; its timing figures are in the release notes. Release 1.2 is
-not signed off (release notes, Release 1.2), and ``make handoff`` was not
-run on it.
+From release 1.2, ``make handoff`` ships the views of the core built from
+the sources with eco/results_count.patch, which adds ``RESULTS`` and widens
+``BUSY`` (build/dmma_core_results/core, run core-17, runs/core-17.rst), with
+the tile's views of release 1.1. The manifest names the release, the patch
+and its checksum, and the package is not written when a pin of the release
+1.2 abstract differs from the 1.1 abstract (flow/patched/lef_pins.py). The
+core keeps the outline and pins of release 1.1; its cells are placed and
+routed again, and its figures are in the release notes.
 
 Unless a figure names another run, the figures below are of run core-16d
 for the core and run tile-12 for the tile, both judged in one ``make
@@ -362,12 +361,12 @@ or test protocol file. The chain order is that of the final netlist.
    * - ``dmma_core``
      - 32 to 38
      - ``clk``
-     - 608 or 609
+     - 621 on chains 32 and 33, 620 on the others
      - 625 ps input, 560 ps output
    * - ``dmma_core``
      - 39
      - ``hclk``
-     - 113
+     - 145
      - 1.25 ns input and output
    * - ``dmma_tile``
      - 0 to 3
@@ -485,8 +484,10 @@ extraction then read hold at FF +1.5 ps, a second round added 16 hold
 buffers, and the third extraction read +4.5 ps. No router violation
 remained.
 
-The tile has no ECO stage. The repository holds no ECO beyond this stage.
-A later change would follow the same pattern: the RTL and scripts of the
+The tile has no ECO stage. The functional ECO of the first release 1.2
+layout stays in flow/dmma_core_results and flow/eco and runs at commit
+6152017 (runs/eco-01.rst); the release 1.2 core is a full run. A later
+functional change made as an ECO would follow the same pattern: the RTL and scripts of the
 released design stay as they are, so that ``make`` rebuilds its database,
 the change is a script on the routed database with any RTL or test change
 as a patch that make applies to a copy, and it is signed off with a

@@ -18,7 +18,7 @@ wait $core_build
 core_status=$?
 wait $results_build
 results_status=$?
-tail -20 build/signoff_dmma_core_build.log build/signoff_dmma_core_results_build.log
+tail -n 20 build/signoff_dmma_core_build.log build/signoff_dmma_core_results_build.log
 [ $core_status -eq 0 ] && [ $results_status -eq 0 ] || exit 1
 eco=build/dmma_core_results/core
 copy=build/dmma_core_results/src

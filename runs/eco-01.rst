@@ -215,9 +215,19 @@ lowest-numbered chain. The same compiled simulation run once with those
 two lengths swapped passed all 40. Both misses stand in signoff/pending,
 and ``make release`` was not run on the ECO.
 
-The layout picture of this build is runs/dmma_core_results_final.png
+The layout picture of this build is runs/eco-01_final.png
 (flow/layout_image.py, as for the core).
 
 What was not done: a third routed attempt on ``nets_rerouted``, the
 release run, and a repeat of the ECO to measure how far its figures move
 between runs.
+
+Superseded
+----------
+
+The ECO's layout does not ship. Once ``BUSY`` in the snapshot was widened
+to the drain slots in the tile row and the slice read registers, release
+1.2 was placed and routed in full from the patched sources instead
+(runs/core-17.rst), so no third routed attempt on ``nets_rerouted`` was
+made. The ECO stage stays in flow/dmma_core_results and flow/eco and runs
+at commit 6152017.

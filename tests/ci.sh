@@ -37,8 +37,14 @@ core_early() {
 }
 
 # Release 1.2: its configuration repeats the 1.1 core's modes, ports, macros and exceptions,
-# and the patched copy gets its model tests, four-state reset check and function checks. None of
-# them needs a layout.
+# and the patched copy gets its model tests, four-state reset check, function checks and the early
+# sign-off run on its synthesized netlist.
+results_early() {
+  make -C build/dmma_core_results/src synth BLOCK=dmma_core &&
+    verdict "$logs/results_early" run signoff/dmma_core_results.toml --early build/dmma_core_results/core/1_synth.v -j 2 \
+      --out build/signoff/ci_results_early
+}
+
 results_function() {
   verdict "$logs/results_function" run signoff/dmma_core_results.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_results
@@ -60,6 +66,7 @@ if [ $copy_status -eq 0 ]; then
   start results_model python3 -m pytest -q -p no:cacheprovider build/dmma_core_results/src/model
   start results_xcheck env BUILD=$PWD/build/ci/results_xcheck bash build/dmma_core_results/src/tests/xcheck/run.sh
   start results_function results_function
+  start results_early results_early
 fi
 
 passed=0
