@@ -3,7 +3,7 @@
     python3 flow/excerpts.py RUN LEVEL
 
 Reads build/own_checks (make signoff), build/signoff/LEVEL (the sign-off command's reports) and
-build/LEVEL (the flow's logs and final netlist). Every file it writes starts with a line naming
+the level's build folder (the flow's logs and final netlist). Every file it writes starts with a line naming
 this script, the run and its sources. A report that is missing or has no part the excerpt needs
 stops the script with an error, before anything is written.
 """
@@ -16,6 +16,14 @@ import sys
 
 class Missing(Exception):
     pass
+
+
+# build folder and own-check suffix of each level; release 1.2's core is built inside its copy
+LEVELS = {
+    "dmma_tile": ("build/dmma_tile", ""),
+    "dmma_core": ("build/dmma_core", ""),
+    "dmma_core_results": ("build/dmma_core_results/core", "_dmma_core_results"),
+}
 
 
 def read(path):
@@ -67,11 +75,11 @@ def clock_tree(level):
     return path, text
 
 
-def flat():
+def flat(suffix):
     lines = []
     for mode in ("func", "shift"):
         for corner in ("SS", "FF"):
-            path = "build/own_checks/flat_%s_%s.rpt" % (mode, corner)
+            path = "build/own_checks/flat_%s_%s%s.rpt" % (mode, corner, suffix)
             text = read(path).splitlines()
             if not text or not text[0].startswith("flat "):
                 raise Missing("%s has no summary line" % path)
@@ -85,15 +93,17 @@ def flat():
                 if inside:
                     keep.append(line)
             lines += ["", "## " + path] + keep
-    return "build/own_checks/flat_*.rpt", lines
+    return "build/own_checks/flat_*%s.rpt" % suffix, lines
 
 
-def views_vs_flat(level):
+def views_vs_flat(level, suffix):
     lines = []
-    paths = sorted(glob.glob("build/own_checks/views_vs_flat/%s_[fs]*_*.rpt" % level))
-    if level == "dmma_core":
-        paths += sorted(glob.glob("build/own_checks/views_vs_flat/dmma_tile_in_core_*_*.rpt"))
-    if len(paths) != (12 if level == "dmma_core" else 6):
+    folder = "build/own_checks/views_vs_flat" + suffix
+    name = "dmma_tile" if level == "dmma_tile" else "dmma_core"
+    paths = sorted(glob.glob("%s/%s_[fs]*_*.rpt" % (folder, name)))
+    if name == "dmma_core":
+        paths += sorted(glob.glob("%s/dmma_tile_in_core_*_*.rpt" % folder))
+    if len(paths) != (12 if name == "dmma_core" else 6):
         raise Missing("%d views_vs_flat reports of %s" % (len(paths), level))
     for path in paths:
         text = read(path).splitlines()
@@ -118,11 +128,11 @@ def views_vs_flat(level):
             rows.sort(key=lambda row: -row[0])
             lines += [title] + [row[1] for row in rows[:5]]
         lines += [line for line in text if "untimed:" in line]
-    return "build/own_checks/views_vs_flat", lines
+    return folder, lines
 
 
-def congestion(level):
-    path = "build/%s/logs/5_route.log" % level
+def congestion(build):
+    path = "%s/logs/5_route.log" % build
     text = read(path).splitlines()
     detailed = next((index for index, line in enumerate(text) if "DRT-0181" in line or "DRT-0194" in line), len(text))
     starts = [index for index, line in enumerate(text[:detailed]) if line.startswith("Layer ") and "Overflow" in line]
@@ -136,8 +146,8 @@ def congestion(level):
     return path, ["global route, last usage table before detailed routing"] + text[starts[-1]:end + 1]
 
 
-def buffers(level):
-    path = "build/%s/6_final.v" % level
+def buffers(build):
+    path = "%s/6_final.v" % build
     text = read(path)
     counts = {}
     for name, pattern in (("hold buffers (hold*)", r"^\s*\S+\s+hold\d+\s*\("),
@@ -150,19 +160,20 @@ def buffers(level):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[2] not in ("dmma_tile", "dmma_core"):
-        sys.exit("usage: python3 flow/excerpts.py RUN dmma_tile|dmma_core")
+    if len(sys.argv) != 3 or sys.argv[2] not in LEVELS:
+        sys.exit("usage: python3 flow/excerpts.py RUN " + "|".join(LEVELS))
     run, level = sys.argv[1:]
+    build, suffix = LEVELS[level]
     parts = {
         "signoff": lambda: signoff_lines(level),
         "worst_paths": lambda: worst_paths(level),
         "clock_tree": lambda: clock_tree(level),
-        "views_vs_flat": lambda: views_vs_flat(level),
-        "congestion": lambda: congestion(level),
-        "buffers": lambda: buffers(level),
+        "views_vs_flat": lambda: views_vs_flat(level, suffix),
+        "congestion": lambda: congestion(build),
+        "buffers": lambda: buffers(build),
     }
-    if level == "dmma_core":
-        parts["flat"] = flat
+    if level != "dmma_tile":
+        parts["flat"] = lambda: flat(suffix)
     written = {}
     try:
         for name, make in parts.items():

@@ -22,19 +22,19 @@ dmma_core_results,bench_idle_start_ns,5986
 dmma_core_results,bench_load_end_ns,4790
 dmma_core_results,bench_load_start_ns,2231
 dmma_core_results,bench_step_cycles,256
-dmma_core_results,cell_area_um2,2819.13
+dmma_core_results,cell_area_um2,2823.45
 dmma_core_results,core_area_um2,109055
 dmma_core_results,die_area_um2,112243
 dmma_core_results,excepted_endpoints,434
 dmma_core_results,exceptions,12
-dmma_core_results,hold_slack_ns,0.005275
+dmma_core_results,hold_slack_ns,0.005028
 dmma_core_results,max_delays_ns,1.25
 dmma_core_results,period_ns,1.25
-dmma_core_results,power_mw,134.468
-dmma_core_results,setup_slack_ns,0.08405
-dmma_core_results,synth_cells,11877
-dmma_core_results,timed_endpoints,23524
-dmma_core_results,wire_length_um,319438
+dmma_core_results,power_mw,134.439
+dmma_core_results,setup_slack_ns,0.046582
+dmma_core_results,synth_cells,11903
+dmma_core_results,timed_endpoints,23556
+dmma_core_results,wire_length_um,315328
 dmma_tile,bench_idle_end_ns,8385
 dmma_tile,bench_idle_start_ns,5986
 dmma_tile,bench_load_end_ns,4790
