@@ -111,13 +111,13 @@ failing case and the fix now in the plan, or in the interface specification wher
    * - R20, the frozen clock tree rejects the new clock cells
      - Adding 32 snapshot, 32 shadow and 32 count registers passes 16 pins on some leaves, and a frozen list that names only removed cells and new sinks fails on the added leaves.
      - medium
-     - ``except`` names each new clock sink and each added leaf with its reason; no clock gate is added.
-     - frozen check of signoff/dmma_core_results.toml in ``make signoff``; added leaves with their arrivals in runs/eco-01.rst
+     - In the ECO of the first release 1.2 layout, ``except`` named each new clock sink and each added leaf with its reason, and no clock gate was added. The release 1.2 core is now a full run, whose tree is built with the new registers.
+     - frozen check of the ECO's configuration in ``make signoff`` clean-1.2 at e640aaa, with the added leaves and their arrivals in runs/eco-01.rst; the ECO runs at 6152017
    * - R21, ECO goals from the logic estimate alone cannot be met
      - About 100 new registers at the 1.1 rate of 0.86 hold cells each and the repeaters of the 450 um pulse path come on top of the logic; the 1.1 ECO route also routed every signal net again after DRT-1231 and left resized start cells free in detailed placement.
      - medium
-     - The estimate counts hold cells and repeaters. Start cells stay locked in every legalization and are not touched by the repairs. After DRT-1231 only the nets named are routed again, and five such rounds end the stage with an error (FLW-1021).
-     - estimate beside the ``[frozen]`` figures in runs/eco-01.rst; goals of signoff/dmma_core_results.toml
+     - The estimate counts hold cells and repeaters. Start cells stay locked in every legalization and are not touched by the repairs. After DRT-1231 only the nets named are routed again, and five such rounds end the stage with an error (FLW-1021). The ECO still missed its ``nets_rerouted`` goal (671 against 600), and release 1.2 was then placed and routed in full (runs/core-17.rst).
+     - estimate beside the ``[frozen]`` figures in runs/eco-01.rst (runs eco-01a, eco-01b and clean-1.2, at 6152017 and before)
 
 Results
 -------

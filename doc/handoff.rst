@@ -18,9 +18,10 @@ and its checksum, and the package is not written when a pin of the release
 core keeps the outline and pins of release 1.1; its cells are placed and
 routed again, and its figures are in the release notes.
 
-Unless a figure names another run, the figures below are of run core-16d
-for the core and run tile-12 for the tile, both judged in one ``make
-signoff`` at commit 1459bbf, whose records are in runs/.
+Unless a figure names another run, the figures below are of run core-17
+for the core, judged in ``make signoff`` at commit aa5ab81 (run clean-1.3),
+and of run tile-12 for the tile, judged at commit 1459bbf and again in
+clean-1.3 with the same figures. Their records are in runs/.
 
 Views
 -----
@@ -99,6 +100,14 @@ timing models list the two clocks' setup and hold arcs of ``scan_en`` in
 the other order (hclk before clk), with the same values; its TT model is
 the same. (One-off comparison with ``cmp`` and a record-by-record reading
 of the GDS files.)
+
+``make handoff RUN=clean-1.3`` packaged release 1.2 at commit f8cd01c with
+the manifest ``clean``, from the build of run clean-1.3: a fresh clone
+whose build folder started empty, where the tile and the 1.1 core were
+built at 6152017 and core-17 at aa5ab81, and which ``make signoff`` and
+``make release`` judged. The read-back of both levels passed, and every
+pin of the core's abstract is that of release 1.1. The 1.2 build was not
+compared with a second one.
 
 Corners and margins
 -------------------
@@ -183,8 +192,10 @@ every output delay.
 .. note::
 
    Mean clock arrival at the port registers of the final databases of
-   tile-12 and core-16d, by flow/sta/mean_arrival.tcl, which calls the
-   same ``mean_clock_arrival`` as the SDC files
+   tile-12, by flow/sta/mean_arrival.tcl, which calls the same
+   ``mean_clock_arrival`` as the SDC files, and of core-17, from the
+   sign-off ``clocks`` check (runs/excerpts/core-17_signoff.txt), which
+   gave core-16d's figures within 0.1 ps of that script's
    (runs/excerpts/core-16_mean_arrival.txt).
 
 .. list-table::
@@ -197,14 +208,14 @@ every output delay.
      - FF
    * - ``dmma_core``
      - ``clk``
-     - 546.4 ps
-     - 401.9 ps
-     - 319.1 ps
+     - 545.7 ps
+     - 401.3 ps
+     - 318.5 ps
    * - ``dmma_core``
      - ``hclk``
-     - 127.0 ps
-     - 90.9 ps
-     - 70.8 ps
+     - 129.0 ps
+     - 92.9 ps
+     - 72.8 ps
    * - ``dmma_tile``
      - ``clk``
      - 243.9 ps
@@ -223,7 +234,7 @@ are built from the clock pins and are complete. No clock leaves the core.
 
    Insertion delay and skew from the clock pins, without OCV derates, from
    flow/checks/clock_tree.tcl in the ``make signoff`` of tile-12 and
-   core-16d (runs/excerpts/core-16_clock_tree.txt and
+   core-17 (runs/excerpts/core-17_clock_tree.txt and
    runs/excerpts/tile-12_clock_tree.txt).
 
 .. list-table::
@@ -238,27 +249,27 @@ are built from the clock pins and are complete. No clock leaves the core.
    * - ``dmma_core``
      - ``clk``
      - SS
-     - 507.5 ps
-     - 583.4 ps
-     - 75.9 ps
+     - 511.1 ps
+     - 591.1 ps
+     - 80.0 ps
    * - ``dmma_core``
      - ``clk``
      - TT
-     - 383.6 ps
-     - 443.1 ps
-     - 59.4 ps
+     - 384.7 ps
+     - 451.4 ps
+     - 66.6 ps
    * - ``dmma_core``
      - ``clk``
      - FF
-     - 308.7 ps
-     - 365.0 ps
-     - 56.2 ps
+     - 308.1 ps
+     - 372.2 ps
+     - 64.0 ps
    * - ``dmma_core``
      - ``hclk``
      - SS
-     - 122.2 ps
-     - 136.0 ps
-     - 13.8 ps
+     - 122.5 ps
+     - 135.3 ps
+     - 12.7 ps
    * - ``dmma_tile``
      - ``clk``
      - SS
@@ -279,15 +290,15 @@ are built from the clock pins and are complete. No clock leaves the core.
      - 37.1 ps
 
 The core's figures include the tiles' registers, reached through the tile
-clock pins at 317.8 to 331.5 ps at SS, behind the core clock gate at the
+clock pins at 321.4 to 342.2 ps at SS, behind the core clock gate at the
 clock root. The tile's own figures are measured from its ``clk`` port with
 the BUFx4 driver of its SDC. Its SS view gives 189.7 to 248.9 ps as the
 internal latency from the pin.
 
-The worst clock transition is 30.9 ps at TT in the core (sign-off ``clocks``
+The worst clock transition is 50.1 ps at TT in the core (sign-off ``clocks``
 check, limit 60 ps, at a register of ``u_spine_0``); the project's check,
-which also reads the nets between clock buffers, reports 61.7 ps at SS at
-a leaf buffer's input under a gate of ``u_load``. In the tile it is
+which also reads the nets between clock buffers, reports 58.0 ps at SS at
+the same register. In the tile it is
 39.1 ps at TT at a register (sign-off); the project's check reports
 120.8 ps at SS and 119.4 ps at TT at the input of a tap buffer on the net
 of the tree's root.
@@ -302,9 +313,9 @@ The integrator must provide:
   budgets that allow for the difference;
 * for a design that places ``dmma_tile`` itself, clock pins of neighbouring
   tiles within the skew that the A and drain pass paths allow. In the core
-  they are within 13.7 ps at SS, and flat timing leaves at least 189.0 ps
-  of setup at SS and 11.0 ps of hold at FF on the paths into and out of
-  the tiles (runs/excerpts/core-16_flat.txt).
+  they are within 20.8 ps at SS, and flat timing leaves at least 187.2 ps
+  of setup at SS and 10.9 ps of hold at FF on the paths into and out of
+  the tiles (runs/excerpts/core-17_flat.txt).
 
 Resets
 ------
@@ -376,7 +387,7 @@ or test protocol file. The chain order is that of the final netlist.
 
 The shift simulation (flow/scan/shift_sim.sh) passes every chain on the
 final netlists, 4 in the tile and 40 in the core, in the ``make signoff``
-of tile-12 and core-16d. The floorplan check (``make check_floorplan``
+of tile-12 and core-17 (clean-1.3). The floorplan check (``make check_floorplan``
 with ``PLACED_DB`` set to the final database) holds on the final databases
 of tile-12 and core-16d: the chains, pin sides, pin pairs, macro
 orientations and the tile row are as planned.
@@ -394,9 +405,9 @@ left out.
 
    * - part
      - power at TT
-   * - core's own standard cells (clock 1.78, sequential 1.31,
-       combinational 1.63 mW)
-     - 4.7 mW
+   * - core's own standard cells (clock 1.83, sequential 1.37,
+       combinational 1.58 mW)
+     - 4.8 mW
    * - eight tiles, each at the 7.618 mW of the tile's run
      - 60.9 mW
    * - ten SRAMs, the rest of the macro power
@@ -410,10 +421,10 @@ SRAM's clock pin sees an edge only when the bank is accessed.
 
 In idle, with the clock running at the core's ``clk`` pin, the core gate
 stops the top's registers, the tiles and the SRAMs, and all standard cells
-of the core and its eight tiles draw 1.938 mW at SS, 2.3% of their full
-load (85.025 mW), and 1.168 mW at TT (flow/power/idle_power_core.sh, each
+of the core and its eight tiles draw 1.918 mW at SS, 2.3% of their full
+load (85.117 mW), and 1.135 mW at TT (flow/power/idle_power_core.sh, each
 tile netlist replayed with its recorded ports and clock edges;
-runs/power-03.rst). The idle figures leave out the SRAMs. A chip design
+runs/power-03.rst for the method). The idle figures leave out the SRAMs. A chip design
 that keeps ``clk`` running to an idle core therefore pays for the tree
 from the ``clk`` pin to the core gate and the free-running logic beside
 it, 0.280 mW of clock power at SS, and for leakage.
@@ -432,9 +443,9 @@ is fed over its 29 supply pin shapes on M6.
      - sum
      - limit
    * - VDD
-     - 1.22%, at ``u_bank_a0.u_ram``
+     - 1.30%, at the clock buffer ``clkbuf_long_2``
      - 0.18%
-     - 1.40%
+     - 1.48%
      - 3%
    * - VSS
      - 1.30%, at ``u_bank_a1.u_ram``
@@ -477,12 +488,12 @@ on the routed database 5_route.odb as follows.
 
 The constraints are read again after each extraction, so that the port
 budgets count from the mean clock arrival on the extracted wires, as in
-sign-off. On core-16d the stage took out 5 delay stages and added 145 hold
-buffers in its first round; the router then stopped on a pin without
-access (DRT-1231), and every signal wire was removed and routed again. The
-extraction then read hold at FF +1.5 ps, a second round added 16 hold
-buffers, and the third extraction read +4.5 ps. No router violation
-remained.
+sign-off. On core-17 the stage took out 3 delay stages and added 53 hold
+buffers in its first round, the extraction then read hold at FF -0.9 ps, a
+second round added 4 hold buffers, and the third extraction read +3.1 ps.
+No router violation remained. On core-16d the first round's route stopped
+on a pin without access (DRT-1231), and every signal wire was removed and
+routed again.
 
 The tile has no ECO stage. The functional ECO of the first release 1.2
 layout stays in flow/dmma_core_results and flow/eco and runs at commit

@@ -5,34 +5,51 @@ Release 1.2
 -----------
 
 Release 1.2 adds the ``RESULTS`` register at 0x014, the count of result
-beats, read with ``STATUS``, ``STEPS`` and ``COMMANDS`` from one snapshot
-(interface specification, AHB-Lite registers). It is a functional ECO on
-the routed core of release 1.1: eco/results_count.patch changes the RTL,
-model, bench and cases in a copy of the sources, and
-flow/dmma_core_results/eco.tcl adds the new registers and cones to the
-routed 1.1 database with every 1.1 cell in place (runs/eco-01.rst). The
-tile is that of release 1.1.
+beats, read with ``STATUS``, ``STEPS`` and ``COMMANDS`` from one snapshot,
+and makes ``BUSY`` in that snapshot cover every result beat still inside
+the core (interface specification, AHB-Lite registers).
+eco/results_count.patch changes the RTL, model, bench and cases in a copy
+of the sources, and the core's own flow places and routes the patched core
+(run core-17, runs/core-17.rst). The tile is that of release 1.1, and the
+core keeps its outline and pins.
 
-Release 1.2 is not signed off. In ``make signoff`` on a fresh clone whose
-build folder started empty (run clean-1.2, commit e640aaa), the tile and
-the 1.1 core are SIGNOFF PASS with 27 and 29 checks, and the ECO is SIGNOFF
-OPEN with 29 checks passed, its frozen and equivalence checks among them.
-Open items of 1.2:
+Release 1.2 is signed off. ``make signoff`` on a fresh clone whose build
+folder started empty (run clean-1.3, commit aa5ab81) gave SIGNOFF PASS on
+the tile (27 checks) and the 1.1 core (29), and every own check passed on
+all three layouts; the release 1.2 configuration failed there only on a
+stale pending row of the first 1.2 layout's ECO. With signoff/pending
+emptied, ``signoff run signoff/dmma_core_results.toml`` on the same layout
+gave SIGNOFF PASS with 29 checks (commit 132f91e), and ``make release``
+gave SIGNOFF PASS on the tile (28 checks) and the release 1.2 core (30)
+on the same layouts (runs/excerpts/release-1.2.txt).
 
-- The ECO's own goal on ``nets_rerouted``: 671 against at most 600. The
-  estimate behind the goal counted the 1.1 nets whose pins change, about
-  300, while the figure also counts every new and every removed net.
-- The scan shift simulation on the ECO's netlist passes 38 of 40 chains.
-  Chains 32 and 36 hold 619 and 620 flops, and the check expects the
-  spare flop on chain 32; with those two lengths swapped the same
-  simulation passes all 40.
-- ``make release`` was not run on the ECO.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Figures of the ECO against core-16d: setup +84.1 ps at SS (+121.0), hold
-+5.3 ps at FF (+6.7), insertion 593.8 ps and skew 86.3 ps at SS (583.4 and
-75.9), power 134.5 mW at TT (134.4), idle 1.993 mW at SS (1.938), IR drop
-1.30%. The ECO adds 438 cells and removes 88, and moves or resizes none of
-the 1.1 cells.
+   * - change
+     - gain
+   * - ``RESULTS`` at 0x014, counted two ``clk`` edges after each transfer,
+       cleared by ``rst_n``
+     - the driver can reconcile the beats it took with the steps it drained
+   * - ``BUSY`` also covers both beat pulse registers, the drain slots in
+       the tile row and the slice read registers
+     - a snapshot that reads ``BUSY`` 0 counts every beat taken; before,
+       ``BUSY`` could read 0 while the last beat of a drained step stalled
+       at the result port was still in the tile row (bench test
+       ``busy_poll``: 10 of 60 rounds)
+   * - the patched core placed and routed in full
+     - replaces the ECO layout of the first 1.2 build (runs/eco-01.rst),
+       which missed its own goal on ``nets_rerouted`` (671 against 600)
+
+Figures of core-17 against core-16d: setup +46.6 ps at SS (+121.0), hold
++5.0 ps at FF (+6.7), insertion 591.1 ps and skew 80.0 ps at SS (583.4 and
+75.9), power 134.4 mW at TT (134.4), idle 1.918 mW at SS (1.938), IR drop
+1.30% (1.30%), 18,656 cells without fill and taps (18,349). The scan
+chains 32 to 38 hold 620 or 621 flops and chain 39 holds 145.
+
+Release 1.1 (the sources outside the patch) keeps the ``BUSY`` gap: its
+``BUSY`` can read 0 while a drained step's last beat is in the tile row.
 
 Release 1.1
 -----------

@@ -47,3 +47,5 @@ clean-1.1,dmma_core,final,121.0,0.0,6.7,0,0,2760.1,"1501b71 make handoff from an
 eco-01a,dmma_core_results,final,79.8,0.0,3.4,0,0,,"a6140c3: RESULTS ECO on core-16d, each new register stitched into a chain on its own; 441 cells added, 88 removed, 0 moved; sign-off frozen check with the except list and goals: nets_rerouted 683 against 600 (figures of the flow's own report after the ECO stage)"
 eco-01b,dmma_core_results,final,85.1,0.0,4.5,0,0,,"f8b461e: new registers stitched as one segment a chain; 436 added, 88 removed, 0 moved; nets_rerouted 668 (frozen and goals only); flow's own report after the ECO stage"
 clean-1.2,dmma_core_results,final,84.1,0.0,5.3,0,0,2819.1,"e640aaa make signoff on a fresh clone from an empty build folder: tile PASS (27), 1.1 core PASS (29), ECO OPEN (29 passed; nets_rerouted 671 against 600); 438 added, 88 removed; insertion 593.8 ps, skew 86.3 ps at SS; power 134.5 mW at TT; idle 1.993 mW at SS; IR 1.30%; flat setup +38.3 ps SS, hold +5.3 ps FF; scan shift 38 of 40 chains (32 and 36 one flop off the check's expected lengths)"
+core-17,dmma_core_results,final,46.6,0.0,5.0,0,0,2823.4,"aa5ab81: release 1.2 core, the 1.1 sources with eco/results_count.patch (RESULTS and the widened BUSY), placed and routed in full by the core's flow with tile-12; 11,903 synthesized cells, 4,487 flops; insertion 591.1 ps and skew 80.0 ps at SS; 3,927 hold cells; ECO stage: 3 delay stages out, 53 and 4 hold buffers, hold at FF +3.1 ps extracted; sign-off figures"
+clean-1.3,dmma_core_results,final,46.6,0.0,5.0,0,0,2823.4,"make signoff at aa5ab81 on a fresh clone whose build folder started empty (tile and 1.1 core at 6152017, core-17 beside the 1.1 core; 86 min after the builds): tile PASS (27) and 1.1 core PASS (29) with the figures of tile-12 and core-16d, release 1.2 FAIL only on the stale pending row of the ECO's nets_rerouted goal, 37 of 38 steps; at 132f91e with signoff/pending emptied the release 1.2 configuration gave SIGNOFF PASS (29) on the same layout; make release at f8cd01c: SIGNOFF PASS (tile 28, release 1.2 core 30); make handoff RUN=clean-1.3: manifest clean, read-back passed"

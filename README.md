@@ -12,8 +12,9 @@ gather and an AHB-Lite slave. A step takes 256 cycles, back to back.
 
 `dmma_tile` routed (run tile-12), 51.4 x 155.3 um, with its A and
 drain pins on the west and east edges and its feeder, clock, reset and scan
-pins on the south edge. The core's picture is runs/dmma_core_final.png
-(run core-16d). In both, flow/layout_image.py draws scan flops blue, clock
+pins on the south edge. The core's picture is
+runs/dmma_core_results_final.png (release 1.2, run core-17), and release
+1.1's is runs/dmma_core_final.png (core-16d). In each, flow/layout_image.py draws scan flops blue, clock
 gates red, buffers and inverters (hold buffers included) orange, other
 logic grey, the routed clock nets pink and the pins green, and leaves out
 fill, decap and tap cells. The core's tiles are blue-grey boxes and its
@@ -23,38 +24,42 @@ version of the script (runs/tile-02.rst).
 ## Status
 
 Release 1.2 adds the `RESULTS` register (0x014, the count of result beats)
-as a functional ECO on the routed 1.1 core (runs/eco-01.rst; doc/plan.rst,
-Release 1.2). The tile is that of release 1.1. **Release 1.2 is not signed
-off.** In one `make signoff` on a fresh clone whose build folder started
-empty (run clean-1.2, commit e640aaa), the tile and the 1.1 core are
-SIGNOFF PASS with 27 and 29 checks, and the ECO, `signoff run
-signoff/dmma_core_results.toml`, is SIGNOFF OPEN: 29 checks pass, its
-frozen check among them, and its own goal on `nets_rerouted` fails with
-671 nets against at most 600 (signoff/pending). Of the project's own
-checks on the ECO's layout the scan shift simulation fails on chains 32
-and 36: the ECO gives the spare new register of `clk` to chain 36 and the
-check expects it on chain 32 (signoff/pending). `make release` was not run
-on the ECO, since nothing may be open there.
+and makes `BUSY` in the snapshot cover every result beat still inside the
+core (doc/plan.rst, Release 1.2). eco/results_count.patch holds the change,
+and the patched core is placed and routed in full by the core's own flow
+(run core-17, runs/core-17.rst), with the tile of release 1.1.
 
-| target (release 1.2, ECO) | specification | measured | run | commit |
+**Release 1.2 is signed off.** In one `make signoff` on a fresh clone whose
+build folder started empty (run clean-1.3, commit aa5ab81; 86 min after
+the builds), the tile and the 1.1 core were SIGNOFF PASS with 27 and 29
+checks, and all of the project's own checks passed on every layout, 37 of
+the run's 38 steps. `signoff run signoff/dmma_core_results.toml` failed
+only on a row of signoff/pending left from the ECO of the first 1.2
+layout, under which nothing failed. With that row and the ECO's scan row
+removed, the same configuration on the same layout gave SIGNOFF PASS with
+29 checks (commit 132f91e), and `make release` then gave SIGNOFF PASS on
+the tile (28 checks) and the release 1.2 core (30), their `record` checks
+within 2% of runs/signoff.csv (runs/excerpts/release-1.2.txt). `make
+handoff RUN=clean-1.3` packaged the views from the same build, with the
+core's pins unchanged from release 1.1. signoff/pending is empty.
+
+| target (release 1.2) | specification | measured | run | commit |
 |---|---|---|---|---|
-| RESULTS against the bench's own count | exact | every bench run passes on the patched copy (15 items), gate-level runs 22 of 22; the runs fail on the 1.1 RTL | eco-01b, clean-1.2 | e640aaa |
-| coverage, mutants | 90%, 85% / 70% | lines 100%, branches 98.5%; mutants 93.3% / 85.0% | clean-1.2 | e640aaa |
-| equivalence with the patched netlist | pass | pass | clean-1.2 | e640aaa |
-| frozen 1.1 layout | ports, pins, outline, placement and clock tree kept | pass: 0 cells moved or resized; 88 removed and 98 new clock sinks and 6 added leaves, each listed | clean-1.2 | e640aaa |
-| ECO goals | added 600, removed 150, moved 0, rerouted 600 at most | 438, 88, 0, **671** | clean-1.2 | e640aaa |
-| setup slack at SS | not negative | +84.1 ps with the tile views, +38.3 ps flat | clean-1.2 | e640aaa |
-| hold slack | not negative | +5.3 ps at FF, +11.5 ps at TT, +22.4 ps at SS; flat +5.3 ps at FF | clean-1.2 | e640aaa |
-| core insertion and skew | 595 ps, 100 ps | 593.8 ps, 86.3 ps at SS (59.4 ps at TT, 56.3 ps at FF); the added leaves arrive within 7.3 ps of the leaves beside them | clean-1.2 | e640aaa |
-| clock slew | 60 ps at TT | 32.6 ps | clean-1.2 | e640aaa |
-| power on the workload | 148.0 mW at TT | 134.5 mW | clean-1.2 | e640aaa |
-| idle standard-cell power | 4.4 mW at SS | 1.993 mW (1.230 mW at TT) | clean-1.2 | e640aaa |
-| static IR drop | 2% | 1.30% | clean-1.2 | e640aaa |
-| DRC, LVS, routing | clean | 0 DRC and 0 router violations, LVS passes | clean-1.2 | e640aaa |
-| views against flat timing | within 10 ps | core ports within 0.05 ps; tile pins within 7.4 ps of flat timing without the 64 tie cells, as in 1.1 | clean-1.2 | e640aaa |
-| scan chains | balanced, every chain shifts | 7 x 619 or 620 and 1 x 145; **38 of 40 pass**, chains 32 and 36 fail on the check's expected lengths | clean-1.2 | e640aaa |
-| four-state reset | no X after reset | 6 of 6 (`RESULTS` reads 0) | clean-1.2 | e640aaa |
-| gating testbench | passes, fails on each fault patch | 4 of 4 on the final netlist, 8 of 8 faults seen | clean-1.2 | e640aaa |
+| results against the model, `RESULTS` against the bench's own count | bit-exact, exact | every bench run passes (16 items, `busy_poll` included), gate-level runs 24 of 24; the `RESULTS` runs fail on the 1.1 RTL (runs/eco-01.rst), and `busy_poll` in 10 of 60 rounds without the widened `BUSY` | core-17 | aa5ab81 |
+| coverage, mutants | 90%, 85% / 70% | lines 100%, branches 98.5%; mutants 96.7% / 85.0% | core-17 | aa5ab81 |
+| core size | 14,000 cells planned | 11,903 synthesized (4,487 flops), 18,656 final with the trees and 3,927 hold buffers, without fill and taps | core-17 | aa5ab81 |
+| setup slack at SS | not negative | +46.6 ps with the tile views (`res_ready` to the result gate's enable), +37.0 ps flat | core-17 | aa5ab81 |
+| hold slack | not negative | +5.0 ps at FF, +14.1 ps at TT, +19.6 ps at SS; flat +5.0 ps at FF in `func` and `shift` | core-17 | aa5ab81 |
+| core insertion and skew | 595 ps, 100 ps | 591.1 ps, 80.0 ps at SS (66.6 ps at TT, 64.0 ps at FF) | core-17 | aa5ab81 |
+| clock slew | 60 ps at TT (sign-off) | 50.1 ps at a register of `u_spine_0` (sign-off); the project's check reports 58.0 ps at SS at the same register | core-17 | 132f91e |
+| power on the workload | 148.0 mW at TT | 134.4 mW | core-17 | aa5ab81 |
+| idle standard-cell power | 4.4 mW at SS | 1.918 mW (1.135 mW at TT), 2.3% of full load at SS | core-17 | aa5ab81 |
+| static IR drop | 2% | 1.30% | core-17 | aa5ab81 |
+| DRC, LVS, routing | clean | 0 DRC and 0 router violations, LVS passes | core-17 | aa5ab81 |
+| views against flat timing | within 10 ps | core ports within 0.05 ps; tile pins within 7.8 ps of flat timing without the 64 tie cells, as in 1.1 | core-17 | aa5ab81 |
+| scan chains | balanced, every chain shifts | 5 x 620, 2 x 621 and 1 x 145 in the top; 40 of 40 pass the shift simulation | core-17 | aa5ab81 |
+| four-state reset, gating testbench | no X after reset; passes, fails on each fault patch | 6 of 6 (`RESULTS` reads 0); 4 of 4 on the final netlist, 8 of 8 faults seen | core-17 | aa5ab81 |
+| pins, outline, channels, SLVT | as release 1.1; 10 um; 35% | every pin of the 1.1 abstract unchanged (flow/patched/lef_pins.py, and it fails on a pin moved by a track or a layer), 530.928 x 211.410 um, 9.6 um, 0.6% | core-17 | aa5ab81 |
 
 The rest of this section and the table below are release 1.1.
 
@@ -158,7 +163,8 @@ the 1.1 core's modes, port budgets, macros, `[[inserted]]`, `[[allow]]` and
 `[[crossing]]` entries (flow/patched/same_tables.py), makes the patched
 copy (`make results_copy`, below) and runs the copy's model tests, its
 four-state reset check and `signoff run signoff/dmma_core_results.toml
---only lock,design,bench,coverage,mutants`, none of which needs a layout.
+--only lock,design,bench,coverage,mutants`, and synthesizes the patched
+core for `signoff run --early` on its netlist.
 
 The flow runs by stage, each saving a database under build/BLOCK and
 rerunning only when the content of its inputs changes:
@@ -294,23 +300,31 @@ does a register clock pin without a clock.
 
 ## Known weaknesses
 
-- Release 1.2 (the ECO): the bench does not check that a beat is counted
-  exactly two edges after its transfer; a count one edge early, or one
-  edge late with BUSY widened to match, passes every run, since a
-  snapshot is only about 3 `hclk` cycles old against the 16 allowed.
-  Removing the reset of either beat pulse register also passes every run.
-  The wrap of the count at 2^32 is tested in the model only.
-- The ECO's repair rounds are not exactly repeatable: two runs of the same
-  commit added 436 and 438 cells, with 668 and 671 nets routed again
-  (runs/eco-01.rst).
-- The ECO's cone copy decides which registers changed by random
-  simulation of the two netlists; the equivalence check of the final
-  netlist, which passes, is what proves the result.
+- Release 1.2: the bench does not check that a beat is counted exactly
+  two edges after its transfer; a count one edge early, or one edge late
+  with BUSY widened to match, passes every run, since a snapshot is only
+  about 3 `hclk` cycles old against the 16 allowed. Removing the reset of
+  either beat pulse register also passes every run. The wrap of the count
+  at 2^32 is tested in the model only.
+- No test shows the slice term of release 1.2's `BUSY`: a one-off bench
+  run of the patched RTL without it passed all 16 items. The test
+  `busy_poll` reads `RESULTS` two `hclk` cycles after the STATUS read that
+  returned `BUSY` 0, so a fresh snapshot in between can hide a short count
+  in one round; it relies on the rate over 60 rounds. It covers single
+  drained steps from idle, stalled after at most 2 beats.
+- Release 1.1, built from the sources outside the patch, keeps the `BUSY`
+  gap that release 1.2 closes: its `BUSY` can read 0 while a drained
+  step's last beat is still in the tile row (runs/core-17.rst).
+- The ECO stage of the first release 1.2 layout (flow/dmma_core_results,
+  flow/eco, at 6152017) was not exactly repeatable: two runs of one commit
+  added 436 and 438 cells. It finds the changed registers by random
+  simulation of the two netlists, and only the equivalence check proved
+  its result (runs/eco-01.rst).
 - The core's clock trees are built by bisection in the flow script, with
   padding to a common arrival on placement parasitics, not as the planned
   trunk. The result is sensitive to placement: builds of one flow read 576
-  to 628 ps of insertion at SS on release 1.0, and core-16d reads 583.4 ps
-  against 595 and the plan's 520. The core gate at the root adds about
+  to 628 ps of insertion at SS on release 1.0, core-16d reads 583.4 ps and
+  core-17 591.1 ps against 595 and the plan's 520. The core gate at the root adds about
   8.5 ps from the port to its input and replaces the root buffer
   (runs/core-16.rst). The tile's insertion is 271.3 ps against the plan's
   300 ps and the 250 ps aimed at for the core.
