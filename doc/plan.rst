@@ -592,6 +592,13 @@ beside the unit, since the drain never stalls inside the row. Each slice
 reports its two registers. The core gate's enable keeps the busy term of
 release 1.1, so the gate opens and closes at the same edges.
 
+The change adds 106 registers: 32 each for the count, the snapshot and
+the shadow, the two beat pulses and the eight slot copies. The patched
+core synthesizes to 11,903 cells against 11,622 (core-17). The new
+registers of ``clk`` join chains 32 to 38, which then hold 620 or 621
+flops, and the shadow bits join chain 39, which holds 145. Every 1.1
+target applies to release 1.2 at the same corners and modes.
+
 Implementation status
 ---------------------
 
