@@ -522,10 +522,11 @@ signoff/pending is empty. What the integrator should know:
      - The tile's setup and hold arcs are tables over data and clock
        transition (0 to 400 ps and 0 to 120 ps), its clock-to-output arcs
        over load and clock transition. In the core they agree with flat
-       timing within 7.4 ps at every tile pin once the core's tie cells are
+       timing within 7.8 ps at every tile pin once the core's tie cells are
        left out; with them, the view of ``u_tile_0``'s ``dr_in_valid``,
-       ``dr_in_open`` and ``dr_in_tag`` is pessimistic by up to 92.4 ps of
-       setup at SS (runs/views-04.rst). The core's views come from flat
+       ``dr_in_open`` and ``dr_in_tag`` is pessimistic by up to 93.4 ps of
+       setup at SS (runs/excerpts/core-17_views_vs_flat.txt;
+       runs/views-04.rst for the cause). The core's views come from flat
        timing and agree with it within 0.05 ps; the tile's agree with flat
        timing of the tile within 2.5 ps.
      - A design that ties tile inputs reads those pins' setup pessimistic
@@ -542,8 +543,13 @@ signoff/pending is empty. What the integrator should know:
      - The SDC files source /opt/signoff/sdc.tcl.
      - See the section on port drivers and loads.
    * - hold margin
-     - +6.7 ps at FF with the views and in flat timing
+     - +5.0 ps at FF with the views and in flat timing
      - Little room for a later clock edge at the receiving registers.
+   * - clock insertion
+     - 591.1 ps at SS against 595 ps, set by the tiles' registers behind
+       the tile branch
+     - The mean arrival at the port registers above is what the chip's
+       budgets must allow for.
    * - static IR drop
      - 1.30% against 2% in the core
      - A chip grid sparser than the analysed feed points can exceed the

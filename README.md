@@ -335,13 +335,13 @@ does a register clock pin without a clock.
 - The tile leaves its setup slack at +38.3 ps at SS after the threshold
   voltage swap (tile-11: +68.0 ps), so flat timing of the core has less
   room above it.
-- The core's view of the tile is pessimistic by up to 92.4 ps at SS (52.7
-  at TT, 42.1 at FF) on the setup of `u_tile_0`'s `dr_in_valid`,
-  `dr_in_open` and `dr_in_tag` pins, since the core ties that tile's
+- The core's view of the tile is pessimistic by up to 93.4 ps at SS (52.8
+  at TT, 41.6 at FF) in core-17, and 92.4 ps in core-16d, on the setup of
+  `u_tile_0`'s `dr_in_valid`, `dr_in_open` and `dr_in_tag` pins, since the core ties that tile's
   `dr_in_data` low and flat timing drops the paths that the constants
   block. views_vs_flat judges the tile pins within 10 ps against flat
-  timing without those 64 tie cells, where every pin is within 7.4 ps, and
-  lets a view be pessimistic against flat timing with them; there it
+  timing without those 64 tie cells, where every pin is within 7.8 ps
+  (core-17), and lets a view be pessimistic against flat timing with them; there it
   fails only on optimism over 10 ps (runs/views-04.rst). A constant that
   the core made by other logic than a tie cell would not be removed.
 - The tile's views come from OpenROAD's timing of its database, whose
